@@ -1,0 +1,217 @@
+.. ----------------------------------------------------------------------------
+.. design_review.rst
+.. Faults found in the plan and their fixes
+.. ----------------------------------------------------------------------------
+
+==========================
+Kyoga-DBF design review
+==========================
+
+The plan was reviewed before design work by working concrete cases through
+it: area and pins against the floorplan, timing budgets across boundaries and
+corners, the clock and power plans, and the design's own hazards. Each fault
+below was shown by a failing case. The plan was then fixed, and the
+specification carries the fix. A second review of the plan added cases S1 to
+S5. The last column names the test or run that covers each finding, and its
+state is given in the README.
+
+1. Ordinary operation
+=====================
+
+The table lists the faults of ordinary operation.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - O1
+     - A -6 dBFS tone at 0.35 fs drove sub-filters 1 and 2 past ±2, and a
+       full-scale tone drove sub-filter 2 to 4.2. Wrapping cost 3.6 dB and
+       saturating 23 dB against the filter's error.
+     - serious
+     - Inputs have full scale ±1, sub-filter k is stored scaled by 2^-k, and
+       the cubic is evaluated in nu = 2 mu, which keeps every value below
+       1.63. Accumulator and derotator widths are derived (specification,
+       Section 2).
+     - bench test=saturation; model/check_model.py
+   * - O2
+     - The pair was read over nine cycles, so a slew from 5.4998 to 5.5002
+       samples could be applied as 4.5 samples.
+     - serious
+     - The whole pair word is read once, and nu and the weight travel down the
+       lane with the data.
+     - bench test=collisions (writes at every phase against all 16 pairs)
+   * - O3
+     - The delay formula left out the slice's position in the array, so 15
+       of 16 partial beams squinted.
+     - serious
+     - A programmed position coefficient per antenna, with one shared
+       multiplier.
+     - bench test=steering (two slice positions)
+   * - O4
+     - Four aircraft need about 28 clk_div4 cycles per update, against 16 in
+       a 4-frame period.
+     - minor
+     - The update period is at least 8 frames.
+     - bench test=steering at the minimum period
+   * - O5
+     - The latency definition hid the Farrow centre offset.
+     - minor
+     - The integer delay includes the centre offset TAPS/2 - 1, and latency
+       is measured through the centre tap at mu = 0.
+     - bench test=workload, FIGURE latency_cycles
+
+2. Limits, errors and mode changes
+==================================
+
+The table lists the faults at limits, errors and mode changes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - L1
+     - An out-of-phase divider sync repeated a slot, so one sample entered
+       the bank twice and three frames went out valid but wrong.
+     - serious
+     - The dividers are stretched, the slot counter holds with them and no
+       slot action fires; spoiled frames go out invalid and a flag is set.
+       Strobe and antenna errors are flagged and invalidate their frames.
+     - bench test=divsync, test=north_errors
+   * - L2
+     - Synchronous resets sat behind closed clock gates, so a disabled
+       aircraft's NCO phase and an idle engine's queue pointers never reset.
+     - serious
+     - Every gate's enable includes its domain's reset.
+     - bench test=enables (power-up with all aircraft disabled); four-state
+       simulation
+   * - L3
+     - A clk_core reset stopped the divided clocks and left cmb_valid high on
+       a stale sum.
+     - serious
+     - The divider is reset by rst_n only, and each sum carries its valid
+       bit.
+     - bench test=resets
+   * - L4
+     - An aircraft enabled mid-frame sent a partial sum as valid.
+     - serious
+     - The enable is taken at the aircraft's antenna 0 lane slot, and the
+       gate closes only after the last valid sum has left.
+     - bench test=enables (every aircraft at every slot)
+   * - L5
+     - With level soft resets the register port hung on a domain in reset.
+     - serious
+     - A soft reset is a self-clearing pulse, and an access waits for it to
+       end.
+     - bench test=resets
+
+3. Budgets
+==========
+
+The table lists the faults in the budgets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - B1
+     - The divided clocks missed the crossing skew (up to 133 ps) and the
+       420 ps insertion target.
+     - serious
+     - A per-branch budget, SLVT root cells, a padded clk_div2 root and
+       balancing of each crossing pair after the tree.
+     - own crossing-skew script on the clock-tree and routed databases (not
+       built yet)
+   * - B2
+     - A draft uncertainty floor of 25 ps let an SDC pass 82 ps under 3% on
+       clk_div4.
+     - serious
+     - The floors are 3% of each period, and crossings carry the capturing
+       clock's 3%.
+     - signoff sdc check in every run
+   * - B3
+     - The centre region could not hold its logic (55 to 64% density).
+     - serious
+     - Regions resized, sized again from the per-unit area table, and a CI
+       script fails a region above 55%.
+     - scripts/check_floorplan on every landing
+   * - B4
+     - The IR budget was not worked out; one feed point per bump read about
+       3.2%.
+     - minor
+     - The specification states the power estimate and bump model, with
+       feed points along the M9 straps under each pad.
+     - signoff power and ir on the first routed database (not run yet)
+   * - B5
+     - Divided-clock ports had neither their clock nor its phase at the
+       boundary.
+     - serious
+     - smp_phase and cmb_phase carry the phase of clk_div4 and clk_div2.
+     - bench test=divsync
+
+4. Second review
+================
+
+The table lists the cases of the second review and their state in the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - S1
+     - Nothing keeps the Doppler phase equal across the 16 slices: a reset
+       slice, or a waypoint that reaches two slices on either side of an
+       update, leaves one partial beam out of phase for good.
+     - serious
+     - Open. The plan needs a frame count common to all slices and actions
+       at programmed frame numbers; the specification states the rule that
+       the NCO phase is zero for the first frame after an enable.
+     - listed as open in the README
+   * - S2
+     - After a reset or error the first valid sums read memory words that
+       were never written or hold old samples.
+     - serious
+     - Valid waits for 63 + TAPS consecutive good frames after any reset,
+       out-of-phase sync or north error, the clk_div4 reset included.
+     - bench test=resets, test=north_errors, test=divsync
+   * - S3
+     - After rst_n the block took beats and sent valid sums before its
+       dividers were aligned.
+     - serious
+     - No beat is taken and cmb_valid stays low until the first div_sync has
+       aligned the dividers.
+     - bench test=resets (rst_n), test=divsync
+   * - S4
+     - rst_n stops clk_div2, so cmb_valid could stay high for the whole
+       reset.
+     - serious
+     - cmb_valid is gated by the clk_div2 reset, which asserts without a
+       clock.
+     - bench test=resets (rst_n in mid-traffic)
+   * - S5
+     - A newly enabled aircraft sent valid sums made with the coefficients
+       of its previous track, or unknown ones after power-up.
+     - serious
+     - Valid waits until all four pair words and the NCO frequency have
+       been written since the enable.
+     - bench test=enables

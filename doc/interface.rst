@@ -1,0 +1,298 @@
+.. ----------------------------------------------------------------------------
+.. interface.rst
+.. Ports, registers and access rules of Kyoga-DBF
+.. ----------------------------------------------------------------------------
+
+===========================
+Kyoga-DBF interface
+===========================
+
+Kyoga-DBF is one slice of a four-antenna, four-aircraft receive beamformer.
+This document gives everything that can be seen at its ports and registers.
+Formats, the frame schedule and the arithmetic are in the specification
+(Kyoga-DBF specification, Sections 2 to 7), and the section numbers below
+refer to it where a rule is stated there.
+
+1. Ports
+========
+
+1.1 Port list
+-------------
+
+The block has the ports below. Directions are seen from the block. Every
+divided-clock interface carries the phase of its clock on clk_core, because
+the divided clocks are made on the block and are not ports.
+
+============== ===== ====== ========== =========================================
+Port           Dir   Width  Clock      Function
+============== ===== ====== ========== =========================================
+clk_core       in    1      \-         core clock, 1125 MHz, from the chip PLL
+clk_reg        in    1      \-         register clock, 100 MHz, asynchronous
+rst_n          in    1      \-         block reset, active low, asynchronous
+div_sync       in    1      clk_core   divider sync pulse
+smp_data       in    32     clk_div4   sample, I in 31:16, Q in 15:0
+smp_ant        in    2      clk_div4   antenna of the sample
+smp_frame      in    1      clk_div4   frame strobe, high on the antenna 0 beat
+smp_phase      out   1      clk_core   high in the core cycle that ends with a
+                                       rising edge of clk_div4
+cmb_i          out   20     clk_div2   partial sum, in-phase part
+cmb_q          out   20     clk_div2   partial sum, quadrature part
+cmb_tag        out   2      clk_div2   aircraft of the partial sum
+cmb_valid      out   1      clk_div2   partial sum valid
+cmb_phase      out   1      clk_core   high in the core cycle that ends with a
+                                       rising edge of clk_div2
+reg_req        in    1      clk_reg    register request
+reg_we         in    1      clk_reg    write (1) or read (0)
+reg_addr       in    12     clk_reg    word address
+reg_wdata      in    32     clk_reg    write data
+reg_ack        out   1      clk_reg    register acknowledge
+reg_rdata      out   32     clk_reg    read data, valid while reg_ack is high
+scan_en        in    1      clk_core   scan shift enable
+scan_mode      in    1      \-         scan mode, static
+scan_in        in    8      clk_core   scan chain inputs
+scan_out       out   8      clk_core   scan chain outputs
+============== ===== ====== ========== =========================================
+
+1.2 Port timing
+---------------
+
+Budgets are counted from the mean arrival of the port's clock at the block's
+port registers. The block times each divided-clock port against its own
+generated clock.
+
+============================== ========== ========================
+Ports                          Clock      Budget
+============================== ========== ========================
+smp_data, smp_ant, smp_frame   clk_div4   input 1600 ps
+div_sync                       clk_core   input 400 ps
+cmb_i, cmb_q, cmb_tag,         clk_div2   output 890 ps
+cmb_valid
+reg_*                          clk_reg    input and output 4.0 ns
+smp_phase, cmb_phase           clk_core   output 30% of the period
+scan_*                         clk_core   30% of 10 ns, in scan mode
+============================== ========== ========================
+
+1.3 North interface
+-------------------
+
+The down-converter bank sends one beat per clk_div4 cycle, four beats per
+frame, one antenna per beat in the order 0, 1, 2, 3. smp_frame is high on the
+beat that carries antenna 0 and low on the other three, and smp_ant carries
+the antenna number. smp_data carries one complex sample, two's complement with
+15 fractional bits, full scale ±1.
+
+Beats are taken only while the block is aligned (Section 1.6), is out of reset
+in both clk_core and clk_div4, and has seen a frame strobe since it became
+aligned. The first strobe after alignment makes its beat antenna 0 of the
+first frame. The rules for a misplaced or missing strobe and a disagreeing
+smp_ant are in Section 1.7.
+
+1.4 South interface
+-------------------
+
+The block sends four partial sums per frame of 16 core cycles, one per
+aircraft, in fixed clk_div2 slots. A frame has eight clk_div2 cycles. Aircraft
+a is launched at the clk_div2 edge 6 + 2a core cycles after the start of a
+frame (the clk_div4 edge that captures antenna 0). In the four other cycles
+cmb_valid is low and cmb_i, cmb_q and cmb_tag keep their last values.
+cmb_tag carries the aircraft number in every slot that holds a sum, whether
+the sum is valid or not.
+
+The sum of aircraft a captured in frame F (antenna 0 captured at core edge
+16F) leaves at core edge 16F + 38 + 2a. Counted from the capture of antenna 0
+to the launch of aircraft 3 at zero memory delay, through the centre tap at
+zero fractional delay, the latency is 44 core cycles plus 16 for every sample
+of integer delay (Section 3 of the specification).
+
+cmb_valid is high only for a sum that meets every rule of the specification,
+Section 6. It is low during and after rst_n, and during a clk_div2 reset it
+is forced low without waiting for a clk_div2 edge.
+
+1.5 Register port
+-----------------
+
+The register port uses a four-phase handshake on clk_reg. The controller
+raises reg_req with reg_we, reg_addr and reg_wdata stable, and holds them
+until it sees reg_ack. The block raises reg_ack when the access has taken
+effect, with reg_rdata valid for a read, and holds it until reg_req falls.
+reg_ack then falls in a later cycle, and reg_rdata returns to zero. The
+controller can raise reg_req again one cycle after it sees reg_ack low.
+
+An access to an address in the clk_core or clk_div4 space crosses into that
+domain through a handshake, and takes about 10 clk_reg cycles. An access to a
+domain that is in reset waits until the reset ends and then completes, so
+the port never hangs. While clk_reg itself is in reset, reg_ack stays low and
+requests wait. Accesses are taken one at a time in the order they are made.
+
+A write to an unmapped address is acknowledged and has no effect. A read of
+an unmapped address returns zero. Reserved bits read as zero.
+
+1.6 Divider sync
+----------------
+
+div_sync is a pulse of one core cycle that the chip sends to every slice. It is
+in phase when it is high at the clk_core edge at which clk_div4 rises. An
+in-phase pulse changes nothing. The first pulse after rst_n aligns the
+dividers and sets CLOCK_STATUS.aligned. A later pulse that is out of phase
+stretches the divided clocks, never shortens them, sets
+CLOCK_STATUS.sync_error, and restarts the good-frame count (specification,
+Section 4.3). Until the block is aligned no beat is taken and cmb_valid is
+low.
+
+smp_phase is high in the core cycle that ends with a rising edge of
+clk_div4, and cmb_phase in the core cycle that ends with a rising edge of
+clk_div2. Both are registered on clk_core.
+
+1.7 North errors
+----------------
+
+The block expects the strobe on every fourth beat. Each error below sets its
+sticky flag in CAPTURE_STATUS and restarts the good-frame count, so that no
+sum that depends on a wrong sample is sent as valid.
+
+======================= ===================================================
+Case                    Outcome
+======================= ===================================================
+strobe on a beat other  that beat becomes antenna 0 of a new frame; the
+than antenna 0          schedule jumps with it; strobe_misplaced is set
+no strobe on the        the beat is stored as antenna 0; strobe_missing is
+antenna 0 beat          set
+smp_ant differs from    the sample is stored by position; antenna_mismatch
+the beat position       is set
+======================= ===================================================
+
+2. Registers
+============
+
+2.1 Address map
+---------------
+
+The address is a 12-bit word address. Each register is 32 bits. The address
+space is split by the clock domain that holds the register.
+
+=============== ============= ===========================================
+Addresses       Domain        Contents
+=============== ============= ===========================================
+0x000 - 0x0FF   clk_reg       identification and scratch
+0x100 - 0x1FF   clk_core      control, status, coefficient file
+0x200 - 0x2FF   clk_core      derotator sine and cosine table
+0x800 - 0x8FF   clk_div4      steering control, waypoint queue
+0x900 - 0x9FF   clk_div4      steering sine table
+0xC00 - 0xFFF   clk_div4      weight tables, 256 words per antenna
+=============== ============= ===========================================
+
+2.2 Register list
+-----------------
+
+Access types are RW (read and write), RO (read only), WO (write only, reads
+zero) and W1C (write 1 to clear). The reset column gives the value after
+rst_n. Registers that keep their value across a soft reset are marked in
+the specification, Section 5.
+
+======= ================== ==== ============ ==============================================
+Address Name               Type Reset        Fields
+======= ================== ==== ============ ==============================================
+0x000   ID                 RO   0x4B444246   identification, "KDBF"
+0x001   SCRATCH            RW   0            32-bit scratch register
+0x100   CORE_CONTROL       RW   0            3:0 aircraft enable
+0x101   SOFT_RESET         RW   0            0 clk_core, 1 clk_div2, 2 clk_div4; write 1
+                                             starts a reset, reads 1 while it runs
+0x102   CLOCK_STATUS       RO,  0            0 aligned (RO), 1 sync_error (W1C)
+                           W1C
+0x103   CAPTURE_STATUS     RO,  0            0 strobe_misplaced, 1 strobe_missing,
+                           W1C               2 antenna_mismatch (W1C);
+                                             22:16 good-frame count (RO, saturates at
+                                             63 + TAPS)
+0x104   VALID_STATUS       RO   0            3:0 aircraft effectively enabled, 7:4 aircraft
+                                             with fresh coefficients (specification,
+                                             Section 6)
+0x110   NCO_FREQ0..3       RW   undefined    32-bit NCO frequency word of aircraft 0 to 3
+- 0x113
+0x118   NCO_PHASE0..3      RO   0            32-bit NCO phase of aircraft 0 to 3
+- 0x11B
+0x120   PAIR_WEIGHT(p)     RW   undefined    31:16 weight I, 15:0 weight Q of pair p,
++ 2p                                         at 0x120 + 2p, p = 4m + a
+0x121   PAIR_DELAY(p)      RW   undefined    21:16 memory delay d, 15:0 fractional
++ 2p                                         delay nu of pair p
+0x200   DEROT_TABLE(i)     RW   undefined    31:16 cosine, 15:0 sine of entry i
++ i
+0x800   STEER_CONTROL      RW   0            0 enable
+0x801   UPDATE_PERIOD      RW   8            15:0 update period in frames (values under
+                                             8 are taken as 8)
+0x802   STEER_STATUS       RO,  0            0 delay_clamped, 1 queue_overflow (W1C);
+                           W1C               8 update running (RO)
+0x803   DELAY_BIAS         RW   0            23:0 common delay bias, signed, 16
+                                             fractional bits (samples)
+0x804   POSITION0..3       RW   0            15:0 position coefficient of antenna m,
+- 0x807                                      signed, 12 fractional bits (samples)
+0x808   PANEL_OFFSET0..3   RW   0            23:0 panel offset of antenna m, signed, 16
+- 0x80B                                      fractional bits (samples)
+0x810   WAYPOINT_DOPPLER   RW   0            32-bit target Doppler (NCO frequency word)
+                                             of the next waypoint
+0x811   WAYPOINT_PUSH      WO   \-           15:0 target direction, 19:16 slew exponent
+                                             k, 25:24 aircraft; pushes the waypoint
+0x812   QUEUE_LEVEL        RO   0            5:0, 13:8, 21:16, 29:24 entries in the queue
+                                             of aircraft 0 to 3 (0 to 32)
+0x814   DIRECTION0..3      RO   0            15:0 current direction of aircraft a
+- 0x817
+0x818   DOPPLER0..3        RO   0            32-bit current Doppler of aircraft a
+- 0x81B
+0x900   STEER_TABLE(i)     RW   undefined    31:16 sine, 15:0 slope of direction bin i
++ i
+0xC00   WEIGHT_TABLE(m, i) RW   undefined    31:16 weight I, 15:0 weight Q for antenna m
++ 256m                                       and direction bin i
++ i
+======= ================== ==== ============ ==============================================
+
+2.3 Coefficient writes
+----------------------
+
+A pair word holds the memory delay, the fractional delay and the complex
+weight of one aircraft-antenna pair. It is written as one word, so the lane
+never sees half of a change. A write to PAIR_WEIGHT(p) goes to a staging
+register, and a write to PAIR_DELAY(p) writes the staged weight and the new
+delay into pair p together. A read of either address returns the pair word
+as it is in the file. The steering engine writes whole pair words and NCO
+frequency words on its own (specification, Section 7).
+
+3. Requests that meet
+=====================
+
+The table gives the outcome wherever two requests can meet on one address or
+resource. Frame edges are counted in core cycles from the clk_div4 edge that
+captures antenna 0 of frame F.
+
+=============================== ================================================
+Requests                        Outcome
+=============================== ================================================
+steering write and lane read    The lane reads pair (a, m) of frame F whole at
+of one pair                     core edge 16F + 4m + a + 7. A write at an
+                                earlier edge is used by frame F, one at that
+                                edge or later by frame F + 1. No read ever
+                                mixes two words.
+register write and steering     Both land whole. Steering writes land only at
+write of one pair               core edges where clk_div4 rises, register
+                                writes never do, so the later one stays.
+register write and derotator    The derotator reads the table of aircraft a in
+read of DEROT_TABLE             a fixed slot; a register access uses a slot the
+                                derotator does not. A derotator read after the
+                                write sees the new entry.
+register access and steering    A register access to a steering memory or
+update                          control register waits until the running
+                                update ends. An update that starts while an
+                                access is pending starts after it. A waypoint
+                                or table write acknowledged before an update
+                                starts is used by that update.
+NCO frequency write and         Aircraft a's phase advances after frame F by
+derotator                       the word in the file at core edge 16F + 32 +
+                                2a.
+push to a full queue            The waypoint is dropped and
+                                STEER_STATUS.queue_overflow is set.
+update with an empty queue      The aircraft keeps its direction and Doppler,
+                                and its coefficients are written again.
+access to a domain in reset     The access waits until the reset ends, then
+                                completes and takes effect once.
+SOFT_RESET write during that    The running reset ends first; the write then
+domain's soft reset             starts a new one.
+two register requests           Impossible: one access is open at a time.
+=============================== ================================================
