@@ -97,7 +97,9 @@ def design_error_within_plan():
     float_error, _ = design_error(design(DEFAULT_TAPS))
     quant_error, _ = design_error(dequantize(quantize(design(DEFAULT_TAPS))))
     print(f"    design error {float_error:.2f} dB, quantized {quant_error:.2f} dB")
-    assert quant_error < -39.0, f"design error {quant_error:.2f} dB above -39 dB"
+    # The specification states -36.8 dB for TAPS = 8, the length chosen by
+    # the size rule; the plan's 10 taps gave -40.1 dB.
+    assert quant_error < -36.8, f"design error {quant_error:.2f} dB above -36.8 dB"
 
 
 # ----------------------------------------------------------------------------

@@ -9,7 +9,7 @@ from functools import lru_cache
 import numpy as np
 
 ORDER        = 3
-DEFAULT_TAPS = 10
+DEFAULT_TAPS = 8
 TAPS_RANGE   = range(8, 13)
 PASSBAND     = 0.7            # fraction of pi, tones up to 0.35 fs
 MU_LIMIT     = 0.5
