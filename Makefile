@@ -142,3 +142,39 @@ check-floorplan-case: $(FLOW_DIR)/place.odb
 
 clean-flow:
 	rm -rf $(FLOW_DIR)
+
+# ============================================================================
+# Checks
+# ============================================================================
+
+SIGNOFF       ?= signoff
+SIGNOFF_CFG   := signoff/$(DESIGN).toml
+SIGNOFF_OUT   := build/signoff
+CI_GROUPS     ?= lock,design,bench,mutants
+
+.PHONY: model-check bench-signoff early ci signoff
+
+# Bit-exact model and filter design checks
+model-check:
+	OMP_NUM_THREADS=4 OPENBLAS_NUM_THREADS=4 $(PYTHON) model/check_model.py
+
+# Sign-off's own function checks on the RTL and bench
+bench-signoff:
+	$(SIGNOFF) run $(SIGNOFF_CFG) --only $(CI_GROUPS) -j 8 --out $(SIGNOFF_OUT)/ci_function
+
+# Constraints and taps on the placed database, both modes
+early: $(FLOW_DIR)/place.odb
+	$(SIGNOFF) run $(SIGNOFF_CFG) --early $(FLOW_DIR)/place.odb -j 8 --out $(SIGNOFF_OUT)/ci_early
+
+# Everything a landing runs
+ci: model-check bench-signoff place check-floorplan check-floorplan-case early
+
+# ============================================================================
+# Pictures
+# ============================================================================
+
+.PHONY: image
+image: $(FLOW_DIR)/place.odb
+	echo "read_db $(FLOW_DIR)/place.odb; write_def $(FLOW_DIR)/place.def" > $(FLOW_DIR)/write_def.tcl
+	$(OPENROAD_RUN) $(FLOW_DIR)/write_def.tcl
+	klayout -zz -rd def=$(FLOW_DIR)/place.def -rd out=runs/kyoga_dbf_placed.png -r scripts/layout_image.py

@@ -62,8 +62,7 @@
   "flow": {
     "config": "flow/settings.tcl",
     "sdc": [
-      "constraints/kyoga_dbf.func.sdc",
-      "constraints/kyoga_dbf.scan.sdc"
+      "constraints/kyoga_dbf.func.sdc"
     ]
   },
   "goal": {

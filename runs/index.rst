@@ -1,0 +1,24 @@
+.. ----------------------------------------------------------------------------
+.. index.rst
+.. Table of implementation runs
+.. ----------------------------------------------------------------------------
+
+==============
+Kyoga-DBF runs
+==============
+
+Every run below was made with the project's own flow (make) on the commit
+named. Timing is at SS (0.63 V, 100 C) with 5% derates and 3% setup
+uncertainty, on placement parasitics and ideal clocks until the clock tree
+exists. Hold is the worst hold slack at SS and FF before any hold repair.
+Area is the standard-cell area of the netlist at that stage, without macros.
+
+=========================== ======== =========== ======== ======== ========= ========== ====== =========== =======================
+Run                         Commit   Stage       WNS (ps) TNS (ps) Hold (ps) Overflow   DRC    Area (um2)  Record
+=========================== ======== =========== ======== ======== ========= ========== ====== =========== =======================
+sizing, TAPS 8 to 12        f594b69  synthesis   \-       \-       \-        \-         \-     7097-7831   01_taps_sizing.rst
+place-1, TAPS 10            74e1346  placement   -1.4     -1.4     -13.0 FF  not routed \-     7398        02_first_placement.rst
+place-2, TAPS 8             f594b69  placement   +3.0     0.0      -19.6 FF  not routed \-     7093        02_first_placement.rst
+=========================== ======== =========== ======== ======== ========= ========== ====== =========== =======================
+
+The layout picture of the latest placement is kyoga_dbf_placed.png.
