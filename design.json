@@ -42,14 +42,26 @@
   "bench": {
     "top": "kyoga_dbf_tb",
     "files": [
+      "tb/dbf_ref_pkg.sv",
       "tb/kyoga_dbf_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "tb"
+    ],
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
-    ]
+      "+test=workload",
+      "+test=saturation",
+      "+test=resets",
+      "+test=divsync",
+      "+test=north_errors",
+      "+test=north_strobes",
+      "+test=enables",
+      "+test=collisions",
+      "+test=steering"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "model/kyoga_model.py",
