@@ -39,3 +39,13 @@ model = ["rtl/models/fakeram7_256x32.sv"]
 [[macro]]
 name  = "fakeram7_128x64"
 model = ["rtl/models/fakeram7_128x64.sv"]
+
+# ----------------------------------------------------------------------------
+# Benches
+# ----------------------------------------------------------------------------
+
+# register-level rules: fresh coefficient flags and steering words
+[[extra_bench]]
+top      = "kyoga_dbf_rules_tb"
+files    = ["tb/kyoga_dbf_rules_tb.sv"]
+plusargs = ["+test=fresh", "+test=steer_words"]
