@@ -52,7 +52,13 @@ all modules                   24       30       26
 control logic                 18       20       14
 ============================= ======== ======== ========
 
-The survivors of the first draw point at weak tests, except where noted:
+A second trial added the register-level extra bench (tb/kyoga_dbf_rules_tb.sv,
+runs fresh and steer_words) and caught 26 of 30 in the first draw and 18 of
+20 in control logic, which meets both bars; the design's own bench alone
+caught 80% and 90%. The fresh-flag survivor and the sine-address survivor
+below were caught by the extra bench.
+
+The survivors of the first trial pointed at weak tests, except where noted:
 
 - u_coef_file: the fresh flag of one pair forced on. No test enables an
   aircraft and then writes only some of its five words.
@@ -64,3 +70,6 @@ The survivors of the first draw point at weak tests, except where noted:
 - u_clocks.u_div2_mux select stuck, and clk_core inverted at one aircraft
   gate. Both show only in scan mode or at the falling edge, which the RTL
   bench does not reach.
+- u_steering: one address bit of a Doppler register write inverted. It
+  survived the second trial too; the write it changes is the reset loop,
+  which clears all four registers either way.
