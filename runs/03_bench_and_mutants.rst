@@ -71,5 +71,6 @@ The survivors of the first trial pointed at weak tests, except where noted:
   gate. Both show only in scan mode or at the falling edge, which the RTL
   bench does not reach.
 - u_steering: one address bit of a Doppler register write inverted. It
-  survived the second trial too; the write it changes is the reset loop,
-  which clears all four registers either way.
+  survived the second trial too. The write it changes is the reset of the
+  four Doppler registers, so one of them keeps its value across a clk_div4
+  reset, and no test reads DOPPLER back after that reset.
