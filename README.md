@@ -67,6 +67,19 @@ Open:
 - Second review case S1 (Doppler phase coherence across slices) is not
   built; the specification says so.
 
+Known weaknesses, found by reading the reports and by the unit tests:
+
+- The derotator's 32-bit NCO phase addition was mapped as a ripple chain and
+  has only +3.0 ps of placed slack (run 02), with no room yet for scan flops
+  or the clock tree.
+- The derotator holds four 24 x 16 multipliers that work every other cycle
+  (about 1,200 um2); two, used on alternate cycles, would halve that.
+- The clock root cells of u_clocks were placed in the steering region, not
+  in the centre where the clock plan puts them (run 02 region table).
+- Hold at FF is -19.6 ps on macro inputs before any hold repair (run 02).
+- Mutant survivors remain in scan-only logic, in the length of the core
+  soft-reset pulse, and in the reset of one Doppler register (run 03).
+
 ## Use
 
 The tools are the machine's: Yosys (with read_slang), OpenROAD, Verilator,
