@@ -47,3 +47,10 @@ The core is wider than the plan's 290 um, because the netlist holds about
 7,100 um2 of cells against the plan's 6,800, and scan adds about 520 um2.
 The density of each region after placement was at most 0.46, under the
 floorplan check's limit of 0.55.
+
+The landing script repeated the placement on a clean clone of commit
+a79db2a (place-3), after the derotator learned to clear the valid bits of
+sums in flight at a schedule break. The netlist held 52,681 standard cells,
+the core and utilization were unchanged, and the same NCO path came out at
++0.4 ps (clk_div2 +444.2 ps, clk_div4 +612.1 ps, hold -19.2 ps at FF). The
+region densities were 0.22, 0.39, 0.45, 0.35 and 0.46 from west to east.

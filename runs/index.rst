@@ -19,6 +19,7 @@ Run                         Commit   Stage       WNS (ps) TNS (ps) Hold (ps) Ove
 sizing, TAPS 8 to 12        f594b69  synthesis   \-       \-       \-        \-         \-     7097-7831   01_taps_sizing.rst
 place-1, TAPS 10            74e1346  placement   -1.4     -1.4     -13.0 FF  not routed \-     7398        02_first_placement.rst
 place-2, TAPS 8             f594b69  placement   +3.0     0.0      -19.6 FF  not routed \-     7093        02_first_placement.rst
+place-3, landing check      a79db2a  placement   +0.4     0.0      -19.2 FF  not routed \-     7093        02_first_placement.rst
 =========================== ======== =========== ======== ======== ========= ========== ====== =========== =======================
 
 The layout picture of the latest placement is kyoga_dbf_placed.png.

@@ -25,16 +25,16 @@ Nothing is signed off yet: the layout has not been taken past placement.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock | 888.9 ps | placed WNS +3.0 ps at SS, ideal clocks | place-2, f594b69 |
-| clk_div2, clk_div4 | 1777.8 ps, 3555.6 ps | placed WNS +451.9 ps, +575.0 ps | place-2, f594b69 |
-| Hold, SS and FF | 8 ps uncertainty | -19.6 ps at FF before hold repair | place-2, f594b69 |
+| Core clock | 888.9 ps | placed WNS +0.4 ps at SS, ideal clocks | place-3, a79db2a |
+| clk_div2, clk_div4 | 1777.8 ps, 3555.6 ps | placed WNS +444.2 ps, +612.1 ps | place-3, a79db2a |
+| Hold, SS and FF | 8 ps uncertainty | -19.2 ps at FF before hold repair | place-3, a79db2a |
 | Throughput | 16 core cycles per set of four sums | FIGURE frame_cycles 16 | run 03 (bench test=workload), c12c0ab |
 | Latency | at most 52 core cycles | FIGURE latency_cycles 44 | run 03 (bench test=workload), c12c0ab |
 | Bench | every run passes | 8 of 9 runs pass; north_strobes fails (listed) | run 03, c12c0ab |
 | Mutants | 26 of 30 and 14 of 20 caught | not run by sign-off while a run fails; trial without north_strobes: 26 of 30, 18 of 20 | run 03, c12c0ab |
 | Size | about 50,000 cells, TAPS 8 to 12 | 52,657 cells at TAPS = 8 | sizing, f594b69 |
-| Floorplan | 4:1, 54% starting utilization | 298.08 x 74.52 um, 51.5% (53.8% with scan) | place-2, f594b69 |
-| Region density | at most 55% after global placement | at most 46% | place-2, f594b69 |
+| Floorplan | 4:1, 54% starting utilization | 298.08 x 74.52 um, 51.5% (53.8% with scan) | place-3, a79db2a |
+| Region density | at most 55% after global placement | at most 46% | place-3, a79db2a |
 | Insertion delay, skew | 350 / 420 ps, 80 ps | not measured: no clock tree yet | |
 | SLVT share | at most 25% of cells | 0.02% (9 cells) in the netlist | place-2, f594b69 |
 | Static IR drop | 2.5% per rail | not measured: no routed database | |
@@ -70,13 +70,13 @@ Open:
 Known weaknesses, found by reading the reports and by the unit tests:
 
 - The derotator's 32-bit NCO phase addition was mapped as a ripple chain and
-  has only +3.0 ps of placed slack (run 02), with no room yet for scan flops
+  has only +0.4 ps of placed slack (place-3), with no room yet for scan flops
   or the clock tree.
 - The derotator holds four 24 x 16 multipliers that work every other cycle
   (about 1,200 um2); two, used on alternate cycles, would halve that.
 - The clock root cells of u_clocks were placed in the steering region, not
   in the centre where the clock plan puts them (run 02 region table).
-- Hold at FF is -19.6 ps on macro inputs before any hold repair (run 02).
+- Hold at FF is -19.2 ps on macro inputs before any hold repair (place-3).
 - Mutant survivors remain in scan-only logic, in the length of the core
   soft-reset pulse, and in the reset of one Doppler register (run 03).
 
