@@ -12,8 +12,9 @@ it: area and pins against the floorplan, timing budgets across boundaries and
 corners, the clock and power plans, and the design's own hazards. Each fault
 below was shown by a failing case. The plan was then fixed, and the
 specification carries the fix. A second review of the plan added cases S1 to
-S5. The last column names the test or run that covers each finding, and its
-state is given in the README.
+S5. The changes after RTL freeze were reviewed in the same way, with cases R1
+to R5. The last column names the test or run that covers each finding, and
+its state is given in the README.
 
 1. Ordinary operation
 =====================
@@ -187,10 +188,12 @@ The table lists the cases of the second review and their state in the plan.
        slice, or a waypoint that reaches two slices on either side of an
        update, leaves one partial beam out of phase for good.
      - serious
-     - Open. The plan needs a frame count common to all slices and actions
-       at programmed frame numbers; the specification states the rule that
-       the NCO phase is zero for the first frame after an enable.
-     - listed as open in the README
+     - A 32-bit frame number common to all slices, loaded at an armed
+       div_sync pulse, and activations, NCO captures, steering updates and
+       waypoints at programmed frame numbers, with late flags and documented
+       rejoin procedures (specification, Sections 4.5, 4.6, 6 and 7).
+     - bench test=coherence (two instances, all six cases),
+       test=frame_control
    * - S2
      - After a reset or error the first valid sums read memory words that
        were never written or hold old samples.
@@ -219,3 +222,75 @@ The table lists the cases of the second review and their state in the plan.
      - Valid waits until all four pair words and the NCO frequency have
        been written since the enable.
      - bench test=enables
+
+5. Changes after RTL freeze
+===========================
+
+The table lists the cases found in the review of the changes after RTL
+freeze (frame-timed control and the memory clock gates).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R1
+     - One slice alone sees a strobe on beat 2 of frame N, so its slot 0
+       comes at 16N, 16N + 8 and 16N + 16. A frame number advanced at slot 0
+       ends one frame off for good, and every later timed action on that
+       slice fires a frame away from the others.
+     - serious
+     - The number advances on its own 16-cycle phase count, which only rst_n
+       and the armed load set. Timed actions and NCO advances follow the
+       number, frame_slip flags a slot counter that differs from it, and
+       the good-frame count is held at zero during a slip.
+     - bench test=coherence (spurious strobe on one slice); valid sums
+       equal bit for bit and counted on both slices
+   * - R2
+     - Polling one slice's steering registers at its update start delayed
+       that update by a clk_div4 cycle, so a frequency word landed a frame
+       late, a lasting phase error of the frequency step on valid sums.
+     - serious
+     - An update starts at the clk_div4 edge 16N + 12 of its frame without
+       exception. Steering accesses are not taken from the due edge
+       16N + 4 until the update ends, and each aircraft's words land at
+       fixed edges.
+     - bench test=coherence (register polling on one slice during updates)
+   * - R3
+     - A k = 0 waypoint alone does not rejoin a slice after a clk_div4 soft
+       reset. The slice runs at f = 0 until the waypoint acts, and a slew
+       restarted mid-way rounds its steps differently.
+     - serious
+     - The rejoin runs only while no slew of the aircraft runs, a k = 0
+       waypoint sets direction and Doppler in the update that takes it, and
+       the phase is restored by an activation with a start phase
+       extrapolated from a captured phase.
+     - bench test=coherence (clk_div4 soft reset, late waypoint)
+   * - R4
+     - After a clk_core soft reset the aircraft never came back, because an
+       enable for a passed frame never acted again, and a test that
+       compares only valid sums still passed. Enables acting late instead
+       would send about 20 frames of valid sums with a wrong phase.
+     - serious
+     - A soft reset of clk_core or clk_div4 disables every aircraft until a
+       later activation with enable, frame and start phase. The tests count
+       the valid sums of each slice.
+     - bench test=coherence (clk_core soft reset, enable written in another
+       cycle of the same frame); test=frame_control (late flag, number
+       wrap, arm during a reset, activation and capture timing)
+   * - R5
+     - The IR run that led to the memory clock gates charged 65.9 mW of
+       macro power against the specified 12.4 mW, because the sign-off
+       command adds the limit's macro power to the kit views' own power.
+     - serious
+     - The limit keeps the specified macro power. The gates stay as a power
+       fix in their own right, and the drop at exactly the specified macro
+       power is estimated by the project's own grid analysis and reported
+       beside the sign-off figure.
+     - signoff power and ir before and after the memory clock gates; the
+       project's own IR estimate at 1.2 mW per register file and 0.4 mW per
+       other macro

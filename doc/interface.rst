@@ -144,6 +144,14 @@ smp_phase is high in the core cycle that ends with a rising edge of
 clk_div4, and cmb_phase in the core cycle that ends with a rising edge of
 clk_div2. Both are registered on clk_core.
 
+div_sync also loads the frame number. While FRAME_CONTROL.arm is set, the
+next pulse, in phase or not, makes the clk_core edge at which it is sampled
+the boundary of frame FRAME_LOAD (specification, Section 4.5). The chip must
+send that pulse at the edge that starts slot 0, the clk_div4 edge that
+captures antenna 0, and the start-up and rejoin procedures assume a pulse at
+every frame whose number is a multiple of a fixed period (specification,
+Section 6.5).
+
 1.7 North errors
 ----------------
 
@@ -166,8 +174,9 @@ After a misplaced strobe the south port follows the slots of the new frame,
 with one exception. A strobe on beat 2 or 3 is captured at the clk_div2 edge
 that launches aircraft 1 or 3 of the cut frame, and that sum still leaves,
 with its own tag and valid, because the block reads the strobe only after
-this edge. The NCO advances around the cut frame are given in the
-specification, Section 6.
+this edge. The NCO phases, activations and steering updates follow the frame
+number, so a misplaced strobe does not move them (specification, Sections
+4.5 and 6.4).
 
 2. Registers
 ============
@@ -194,20 +203,25 @@ Addresses       Domain        Contents
 
 Access types are RW (read and write), RO (read only), WO (write only, reads
 zero) and W1C (write 1 to clear). The reset column gives the value after
-rst_n. Registers that keep their value across a soft reset are marked in
-the specification, Section 5.
+rst_n. Section 2.4 lists the registers that keep their value across a soft
+reset.
 
 ======= ================== ==== ============ ==============================================
 Address Name               Type Reset        Fields
 ======= ================== ==== ============ ==============================================
 0x000   ID                 RO   0x4B444246   identification, "KDBF"
 0x001   SCRATCH            RW   0            32-bit scratch register
-0x100   CORE_CONTROL       RW   0            3:0 aircraft enable
+0x100   CORE_CONTROL       RW   0            write: 1:0 aircraft a, 4 enable; makes
+                                             {enable, ACTIVATE_FRAME, ACTIVATE_PHASE} the
+                                             pending activation of aircraft a, replacing a
+                                             pending one (specification, Section 6.1);
+                                             read: 3:0 activation pending, aircraft 0 to 3
 0x101   SOFT_RESET         RW   0            0 clk_core, 1 clk_div2, 2 clk_div4; write 1
                                              starts a reset, bits 1 and 2 read 1
                                              while it runs, bit 0 reads 0
-0x102   CLOCK_STATUS       RO,  0            0 aligned (RO), 1 sync_error (W1C)
-                           W1C
+0x102   CLOCK_STATUS       RO,  0            0 aligned (RO), 1 sync_error (W1C),
+                           W1C               2 frame_valid (RO), 3 frame_slip (RO),
+                                             4 frame_slip_seen (W1C)
 0x103   CAPTURE_STATUS     RO,  0            0 strobe_misplaced, 1 strobe_missing,
                            W1C               2 antenna_mismatch (W1C);
                                              22:16 good-frame count (RO, saturates at
@@ -215,21 +229,41 @@ Address Name               Type Reset        Fields
 0x104   VALID_STATUS       RO   0            3:0 aircraft effectively enabled, 7:4 aircraft
                                              with fresh coefficients (specification,
                                              Section 6)
+0x105   FRAME_CONTROL      RW   0            0 arm: the next div_sync pulse loads
+                                             FRAME_LOAD; reads 1 until the load
+0x106   FRAME_LOAD         RW   0            32-bit number of the frame that starts at the
+                                             armed pulse
+0x107   FRAME_NUMBER       RO   0            32-bit frame number; counts from 0 after
+                                             rst_n until the first load
+0x108   ACTIVATE_FRAME     RW   0            32-bit activation frame T, staged for the next
+                                             CORE_CONTROL write
+0x109   ACTIVATE_PHASE     RW   0            32-bit start phase S, staged for the next
+                                             CORE_CONTROL write
+0x10A   NCO_CAPTURE_FRAME  RW   0            32-bit capture frame; a write makes a capture
+                                             pending
+0x10B   NCO_CAPTURED_FRAME RO   0            32-bit number of the frame last captured
+0x10C   TIMED_STATUS       RO,  0            3:0 activation_late of aircraft 0 to 3,
+                           W1C               4 capture_late (W1C); 8 capture_pending (RO)
 0x110   NCO_FREQ0..3       RW   0            32-bit NCO frequency word of aircraft 0 to 3
 - 0x113
-0x118   NCO_PHASE0..3      RO   0            32-bit NCO phase of aircraft 0 to 3
-- 0x11B
+0x114   NCO_CAPTURED0..3   RO   0            32-bit captured NCO phase of aircraft 0 to 3
+- 0x117
+0x118   NCO_PHASE0..3      RO   0            32-bit NCO phase register of aircraft 0 to 3
+- 0x11B                                      (specification, Section 6.2)
 0x120   PAIR_WEIGHT(p)     RW   undefined    31:16 weight I, 15:0 weight Q of pair p,
 + 2p                                         at 0x120 + 2p, p = 4m + a
 0x121   PAIR_DELAY(p)      RW   undefined    21:16 memory delay d, 15:0 fractional
 + 2p                                         delay nu of pair p
 0x200   DEROT_TABLE(i)     RW   undefined    31:16 cosine, 15:0 sine of entry i
 + i
-0x800   STEER_CONTROL      RW   0            0 enable
-0x801   UPDATE_PERIOD      RW   8            15:0 update period in frames (values under
-                                             8 are taken as 8)
-0x802   STEER_STATUS       RO,  0            0 delay_clamped, 1 queue_overflow (W1C);
-                           W1C               8 update running (RO)
+0x800   STEER_CONTROL      RW   0            0 enable: an update at every frame whose low
+                                             u bits are zero
+0x801   UPDATE_PERIOD      RW   3            4:0 exponent u, period 2^u frames; values
+                                             below 3 are taken as 3 and above 20 as 20,
+                                             and read back as written
+0x802   STEER_STATUS       RO,  0            0 delay_clamped, 1 queue_overflow,
+                           W1C               5:2 waypoint_late of aircraft 0 to 3 (W1C);
+                                             8 update due or running (RO)
 0x803   DELAY_BIAS         RW   0            23:0 common delay bias, signed, 16
                                              fractional bits (samples)
 0x804   POSITION0..3       RW   0            15:0 position coefficient of antenna m,
@@ -239,9 +273,12 @@ Address Name               Type Reset        Fields
 0x810   WAYPOINT_DOPPLER   RW   0            32-bit target Doppler (NCO frequency word)
                                              of the next waypoint
 0x811   WAYPOINT_PUSH      WO   \-           15:0 target direction, 19:16 slew exponent
-                                             k, 25:24 aircraft; pushes the waypoint
-0x812   QUEUE_LEVEL        RO   0            5:0, 13:8, 21:16, 29:24 entries in the queue
-                                             of aircraft 0 to 3 (0 to 32)
+                                             k, 25:24 aircraft; pushes the waypoint with
+                                             WAYPOINT_DOPPLER and WAYPOINT_FRAME
+0x812   QUEUE_LEVEL        RO   0            4:0, 12:8, 20:16, 28:24 waypoints in the
+                                             queue of aircraft 0 to 3 (0 to 16)
+0x813   WAYPOINT_FRAME     RW   0            32-bit frame W from which the next waypoint
+                                             may be taken
 0x814   DIRECTION0..3      RO   0            15:0 current direction of aircraft a
 - 0x817
 0x818   DOPPLER0..3        RO   0            32-bit current Doppler of aircraft a
@@ -264,12 +301,39 @@ delay into pair p together. A read of either address returns the pair word
 as it is in the file. The steering engine writes whole pair words and NCO
 frequency words on its own (specification, Section 7).
 
+2.4 Registers across soft resets
+--------------------------------
+
+A soft reset clears only the registers and state named for it in the
+specification, Sections 5.2 and 5.3. The table gives the registers that keep
+their value across a soft reset of each domain. Every other register of the
+domain returns to its reset value.
+
+=================== =========================================================
+Soft reset          Registers that keep their value
+=================== =========================================================
+clk_core            SCRATCH, FRAME_CONTROL, FRAME_LOAD, FRAME_NUMBER (it
+                    keeps counting), CLOCK_STATUS bits 0, 2 and 4,
+                    ACTIVATE_FRAME, ACTIVATE_PHASE, NCO_CAPTURE_FRAME,
+                    NCO_CAPTURED_FRAME, NCO_CAPTURED0..3, NCO_FREQ0..3,
+                    PAIR_WEIGHT, PAIR_DELAY, DEROT_TABLE, and every clk_div4
+                    register
+clk_div2            every register
+clk_div4            STEER_CONTROL, UPDATE_PERIOD, DELAY_BIAS, POSITION0..3,
+                    PANEL_OFFSET0..3, WAYPOINT_DOPPLER, WAYPOINT_FRAME,
+                    STEER_TABLE, WEIGHT_TABLE, and every clk_core register
+                    except CORE_CONTROL bits 3:0, VALID_STATUS bits 3:0 and
+                    the good-frame count in CAPTURE_STATUS
+=================== =========================================================
+
 3. Requests that meet
 =====================
 
 The table gives the outcome wherever two requests can meet on one address or
 resource. Frame edges are counted in core cycles from the clk_div4 edge that
-captures antenna 0 of frame F.
+captures antenna 0 of frame F (16F + n), or from the boundary of frame
+number N (16N + n), which is the same edge while the number runs in step
+(specification, Section 4.5).
 
 =============================== ================================================
 Requests                        Outcome
@@ -286,15 +350,56 @@ register write and derotator    The derotator reads the table of aircraft a in
 read of DEROT_TABLE             a fixed slot; a register access uses a slot the
                                 derotator does not. A derotator read after the
                                 write sees the new entry.
-register access and steering    A register access to a steering memory or
-update                          control register waits until the running
-                                update ends. An update that starts while an
-                                access is pending starts after it. A waypoint
-                                or table write acknowledged before an update
-                                starts is used by that update.
-NCO frequency write and         Aircraft a's phase advances after frame F by
-derotator                       the word in the file at core edge 16F + 32 +
-                                2a.
+register access and steering    A steering access other than STEER_STATUS is
+update                          not taken from the due edge 16N + 4 to update
+                                edge 27 (core edge 16N + 120) and then
+                                completes. The update starts at its edge
+                                whatever the traffic. An access taken in the
+                                cycle that ends at the due edge is used by the
+                                update (specification, Section 7.3).
+steering access at an update    Same rule: the access waits, the update is
+start                           never delayed.
+push during an update           The push waits until update edge 27. Its
+                                waypoint can be taken from the next update on.
+waypoint stamped for the        A push taken in the cycle that ends at the due
+frame of the update that is     edge 16N + 4, or earlier, is in the queue for
+starting                        the update of frame N. A later one waits, is
+                                taken at the earliest by the update of frame
+                                N + 2^u and sets waypoint_late, because
+                                N + 2^u - N is at least 2^u.
+NCO frequency write and         Aircraft a's phase advances after frame N by
+derotator                       the word in the file just before core edge
+                                16N + 32 + 2a.
+activation written for the      An activation for frame T that loads at edge
+frame that is starting          16T + a + 6 or earlier fires on time at
+                                16T + a + 7. One that loads later fires at
+                                16(T + 1) + a + 7 with the start phase meant
+                                for T, and sets activation_late.
+write to a pending activation   The new write replaces the pending activation
+before it fires                 whole (enable, frame and phase). A write that
+                                loads at the firing edge 16N + a + 7 itself
+                                lets the old one fire and stays pending.
+activation and soft reset       A clk_core or clk_div4 soft reset cancels
+                                pending activations and disables every
+                                aircraft. A CORE_CONTROL write waits until
+                                both resets have ended.
+capture written for the frame   A capture for frame Tc that loads at edge
+that is starting                16Tc + 23 or earlier copies P_a(Tc) at
+                                16Tc + 24. One that loads later copies the
+                                next frame's phases at 16(Tc + 1) + 24, writes
+                                Tc + 1 to NCO_CAPTURED_FRAME and sets
+                                capture_late. A write to a pending capture
+                                replaces it.
+arm during a div_sync pulse     FRAME_CONTROL and FRAME_LOAD writes that load
+                                at the pulse's sampling edge E or earlier take
+                                part in its load. A later write waits for the
+                                next pulse. A write of arm = 0 that loads by E
+                                cancels the load.
+arm and a soft reset            No soft reset changes the arm bit, FRAME_LOAD
+                                or the number, and a pulse during a soft reset
+                                loads. An arm write during a clk_core soft
+                                reset waits until the reset ends and then
+                                takes effect once.
 push to a full queue            The waypoint is dropped and
                                 STEER_STATUS.queue_overflow is set.
 update with an empty queue      The aircraft keeps its direction and Doppler,

@@ -17,7 +17,9 @@ import datapath
 import steering
 from farrow_design import (DEFAULT_TAPS, centre_offset, design, design_error, dequantize,
                            quantize, quantized_coefficients, response)
-from kyoga_model import AIRCRAFT, ANTENNAS, DEPTH, KyogaModel, reference_outputs
+import frame_model
+from frame_model import FrameTimedSlice, extrapolate
+from kyoga_model import AIRCRAFT, ANTENNAS, DEPTH, KyogaModel, Pair, reference_outputs
 
 PACKAGE = Path(__file__).resolve().parent.parent / "rtl" / "dbf_coef_pkg.sv"
 
@@ -431,6 +433,10 @@ def slew_lands_on_target():
             track = steering.Track(direction=start, doppler=0x00100000)
             track.queue.append(steering.Waypoint(target, 0xFFF00000, exponent))
             steering.slew(track)
+            if exponent == 0:
+                # k = 0 lands in the update that takes the waypoint
+                assert (track.direction, track.doppler, track.steps) == (target, 0xFFF00000, 0)
+                continue
             assert track.direction == start and track.steps == 1 << exponent
             for _ in range(1 << exponent):
                 steering.slew(track)
@@ -613,6 +619,275 @@ def steered_unit_bit_exact():
         print(f"    direction {direction:#06x}: bit-exact against float {worst:.1f} LSB,"
               f" against ideal {relative_error_dB(exact, np.roll(ideal, -shift)):.1f} dB")
         assert worst <= SLICES * ROUNDING_LSB
+
+
+# ----------------------------------------------------------------------------
+# Frame-timed control
+# ----------------------------------------------------------------------------
+
+HALF_TURN = 1 << 31
+SETTLE    = DEPTH - 1 + DEFAULT_TAPS
+
+
+@check
+def frame_comparison_wraps():
+    reached = steering.reached
+    assert reached(5, 5) and not reached(6, 5) and reached(4, 5)
+    assert not reached(0, 0xFFFFFFFF) and reached(0xFFFFFFFF, 0)
+    assert reached(5 + HALF_TURN, 5) and not reached(4 + HALF_TURN, 5)
+    assert frame_model.late(5 + HALF_TURN, 5) and not frame_model.late(5, 5)
+    assert frame_model.late(0xFFFFFFFF, 0) and not frame_model.late(0, 0xFFFFFFFF)
+
+
+@check
+def update_write_table():
+    # No write meets a read edge, and the first frame with new pairs is the
+    # first whose phase holds the new frequency.
+    pairs = [frame_model.first_pair_frame(a) for a in range(AIRCRAFT)]
+    frequencies = [frame_model.first_frequency_frame(a) for a in range(AIRCRAFT)]
+    assert pairs == [3, 4, 5, 6] and frequencies == [2, 3, 4, 5], (pairs, frequencies)
+    assert [f + 1 for f in frequencies] == pairs
+    for a in range(AIRCRAFT):
+        assert frame_model.frequency_write_edge(a) % 16 != frame_model.frequency_read_edge(a)
+        for m in range(ANTENNAS):
+            assert (frame_model.pair_write_edge(a, m) - frame_model.pair_read_edge(a, m)) % 16 != 0
+        # the phase register holds P_a(N) from 16N + 2a + 17 to 16N + 2a + 33
+        assert 2 * a + 17 <= frame_model.CAPTURE_EDGE < 2 * a + 33
+    assert frame_model.frequency_write_edge(AIRCRAFT - 1) < frame_model.UPDATE_END_EDGE
+    shortest = 16 * (1 << frame_model.EXPONENT_MIN)
+    assert frame_model.UPDATE_END_EDGE + 4 <= shortest + frame_model.DUE_EDGE
+
+
+def loaded_slice(number, engine=None):
+    block = FrameTimedSlice(engine=engine)
+    block.write_frame_load(number)
+    block.div_sync()
+    return block
+
+
+def constant_pairs(block, aircraft):
+    for antenna in range(ANTENNAS):
+        block.write_pair(aircraft, antenna, Pair(0, 0, 16384, 0))
+
+
+def idle(block, frames):
+    for _ in range(frames):
+        block.step([(0, 0)] * ANTENNAS)
+
+
+@check
+def activation_sets_start_phase():
+    block = loaded_slice(0xFFFFFFF0)
+    constant_pairs(block, 2)
+    block.write_frequency(2, 0x12345678)
+    start = 0x9E3779B9
+    block.write_activation(2, 1, 0xFFFFFFF8, start)
+    used = {}
+    outputs = {}
+    for _ in range(24):
+        out = block.step([(8000, 0)] * ANTENNAS)
+        used[block.number] = block.phase_used[2]
+        outputs[block.number] = out[2]
+    assert used[0xFFFFFFF7] is None
+    assert used[0xFFFFFFF8] == start
+    for frames in range(1, 16):
+        number = (0xFFFFFFF8 + frames) % (1 << 32)
+        assert used[number] == extrapolate(start, 0x12345678, frames), (number, used[number])
+    # the derotated sum of the activation frame uses table entry S[31:24]
+    acc = (4 * datapath.weight(8000 >> 1, 0, 16384, 0)[0], 0)
+    entry = datapath.derotator_table()[start >> 24]
+    assert outputs[0xFFFFFFF8] == datapath.derotate(acc[0], acc[1], entry, Counter())
+    assert not any(block.activation_late)
+
+
+@check
+def activation_edges_and_late_flag():
+    for aircraft in range(AIRCRAFT):
+        for offset, expect_late in ((aircraft + 6, False), (aircraft + 7, True)):
+            block = loaded_slice(100)
+            idle(block, 1)
+            block.write_activation(aircraft, 1, 101, 0x40000000, offset=offset)
+            idle(block, 1)
+            assert block.enabled[aircraft] != expect_late, (aircraft, offset)
+            idle(block, 1)
+            assert block.enabled[aircraft]
+            assert block.activation_late[aircraft] == expect_late, (aircraft, offset)
+
+
+@check
+def pending_activation_replaced():
+    block = loaded_slice(0)
+    block.write_activation(1, 1, 20, 111)
+    block.write_activation(1, 1, 30, 222, offset=3)
+    idle(block, 25)
+    assert not block.enabled[1] and block.pending[1] is not None
+    idle(block, 10)
+    assert block.enabled[1] and not block.activation_late[1]
+    # a write that loads at the firing edge lets the old activation fire
+    block = loaded_slice(0)
+    block.write_activation(0, 1, 3, 5)
+    idle(block, 3)
+    block.write_activation(0, 0, 9, 0, offset=frame_model.ACTIVATION_EDGE)
+    idle(block, 1)
+    assert block.enabled[0] and block.pending[0] == (False, 9, 0)
+
+
+@check
+def capture_timing():
+    block = loaded_slice(40)
+    constant_pairs(block, 0)
+    block.write_frequency(0, 0x01000000)
+    block.write_activation(0, 1, 41, 0x70000000)
+    idle(block, 4)
+    # the next frame is 44; its capture may load up to edge 16 x 44 + 23
+    block.write_capture(44, offset=16 + 7)
+    idle(block, 3)
+    assert block.captured_frame == 44 and not block.capture_late
+    assert block.captured[0] == extrapolate(0x70000000, 0x01000000, 3)
+    # one edge late: it loads at the decision edge 16 x 46 + 24
+    block.write_capture(46, offset=8)
+    idle(block, 3)
+    assert block.captured_frame == 47 and block.capture_late
+    assert block.captured[0] == extrapolate(0x70000000, 0x01000000, 6)
+
+
+def steered_engine():
+    engine = steering.SteeringEngine()
+    engine.delay_bias = 8 << 16
+    engine.sine_table = steering.sine_table()
+    for antenna in range(ANTENNAS):
+        engine.position[antenna] = (antenna - 1) * 900
+        engine.weight_tables[antenna] = steering.weight_table((antenna - 1.5) * 0.05, 10.0)
+    return engine
+
+
+@check
+def updates_and_waypoints():
+    block = loaded_slice(1000, steered_engine())
+    block.write_steering(enable=1, exponent=4)
+    block.push(3, 0x4000, 0, 0x02000000, frame=1010)
+    block.push(3, 0x6000, 2, 0x03000000, frame=1030)
+    directions = {}
+    for _ in range(80):
+        block.step([(0, 0)] * ANTENNAS)
+        directions[block.number] = block.engine.tracks[3].direction
+    assert block.updates == [1008, 1024, 1040, 1056, 1072], block.updates
+    # k = 0 is taken at the first update at or after its frame and lands there
+    assert directions[1023] == 0 and directions[1024] == 0x4000
+    # its Doppler is first added after frame 1024 + 5 (read edge 16N + 38)
+    log = block.frequency[3]
+    first = 16 * (block.tick - 1 - (block.number - 1029)) + 38
+    assert log.before(first) == 0x02000000 and log.before(first - 16) == 0
+    # k = 2 is taken at 1040 without moving
+    assert directions[1040] == 0x4000 and directions[1056] != 0x4000
+    assert not any(block.engine.waypoint_late)
+    # a push after the due edge of its own update frame is late
+    block = loaded_slice(0, steered_engine())
+    block.write_steering(enable=1, exponent=3)
+    idle(block, 8)
+    block.push(1, 0x1234, 0, 7, frame=8, offset=frame_model.DUE_EDGE + 1)
+    idle(block, 20)
+    assert block.engine.tracks[1].direction == 0x1234 and block.engine.waypoint_late[1]
+    block = loaded_slice(0, steered_engine())
+    block.write_steering(enable=1, exponent=3)
+    idle(block, 8)
+    block.push(1, 0x1234, 0, 7, frame=8, offset=frame_model.DUE_EDGE)
+    idle(block, 20)
+    assert block.engine.tracks[1].direction == 0x1234 and not block.engine.waypoint_late[1]
+
+
+def run_pair(slices, frames, samples):
+    """Step two slices on the same input; valid sums must match bit for bit."""
+    valid = [0] * len(slices)
+    for frame in range(frames):
+        outputs = [block.step(samples[frame % len(samples)]) for block in slices]
+        for aircraft in range(AIRCRAFT):
+            if all(block.valid[aircraft] for block in slices):
+                assert outputs[0][aircraft] == outputs[1][aircraft], (frame, aircraft)
+            for index, block in enumerate(slices):
+                valid[index] += block.valid[aircraft]
+    return valid
+
+
+def two_slices():
+    rng = np.random.default_rng(5)
+    samples = [[tuple(int(v) for v in rng.integers(-12000, 12000, 2)) for _ in range(ANTENNAS)]
+               for _ in range(97)]
+    slices = [loaded_slice(0x7FFFFF00, steered_engine()) for _ in range(2)]
+    for block in slices:
+        block.write_steering(enable=1, exponent=3)
+        for aircraft in (0, 3):
+            block.push(aircraft, 0x3000 + 0x2000 * aircraft, 0, 0x00800000 * (aircraft + 1),
+                       frame=0x7FFFFF10)
+    # the same activation written in different cycles of one frame
+    for block, offset in zip(slices, (2, 13)):
+        for aircraft in (0, 3):
+            block.write_activation(aircraft, 1, 0x7FFFFF20, 0x1000, offset=offset)
+    valid = run_pair(slices, SETTLE + 40, samples)
+    assert valid[0] == valid[1] > 0, valid
+    return slices, samples
+
+
+def rejoin_phase(healthy, joining, aircraft, samples):
+    """Capture on the healthy slice, then activate with the extrapolated phase."""
+    capture = healthy.number + 16
+    healthy.write_capture(capture)
+    run_pair([healthy, joining], 20, samples)
+    assert healthy.captured_frame == capture and not healthy.capture_late
+    frequency = healthy.frequency[aircraft].before(1 << 62)
+    target = joining.number + 12
+    start = extrapolate(healthy.captured[aircraft], frequency, target - capture)
+    joining.write_activation(aircraft, 1, target, start)
+
+
+@check
+def two_slices_rejoin_after_core_reset():
+    slices, samples = two_slices()
+    healthy, joining = slices
+    joining.soft_reset_core()
+    before = run_pair(slices, 30, samples)
+    assert before[1] == 0 and before[0] > 0, before
+    for aircraft in (0, 3):
+        rejoin_phase(healthy, joining, aircraft, samples)
+    run_pair(slices, SETTLE + 40, samples)
+    tail = run_pair(slices, 20, samples)
+    assert tail[0] == tail[1] == 40, tail
+
+
+@check
+def two_slices_rejoin_after_div4_reset():
+    slices, samples = two_slices()
+    healthy, joining = slices
+    joining.soft_reset_div4()
+    run_pair(slices, 6, samples)
+    update = ((healthy.number + 24) // 8) * 8
+    for aircraft in (0, 3):
+        track = healthy.engine.tracks[aircraft]
+        assert track.steps == 0 and not track.queue
+        joining.push(aircraft, track.direction, 0, track.doppler, frame=update)
+    run_pair(slices, 40, samples)
+    assert not any(joining.engine.waypoint_late)
+    for aircraft in (0, 3):
+        rejoin_phase(healthy, joining, aircraft, samples)
+    run_pair(slices, SETTLE + 40, samples)
+    tail = run_pair(slices, 20, samples)
+    assert tail[0] == tail[1] == 40, tail
+
+
+@check
+def rejoin_without_phase_fails():
+    # The rejoin checks must fail when the start phase is not extrapolated.
+    slices, samples = two_slices()
+    healthy, joining = slices
+    joining.soft_reset_core()
+    run_pair(slices, 30, samples)
+    for aircraft in (0, 3):
+        joining.write_activation(aircraft, 1, joining.number + 12, 0x1000)
+    try:
+        run_pair(slices, SETTLE + 60, samples)
+    except AssertionError:
+        return
+    raise AssertionError("slices with different phases compared equal")
 
 
 # ----------------------------------------------------------------------------

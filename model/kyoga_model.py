@@ -105,12 +105,9 @@ class KyogaModel:
         """North error, out-of-phase sync or reset of clk_core or clk_div4."""
         self.good_frames = 0
 
-    def step(self, samples):
-        """samples: ANTENNAS pairs (I, Q) in Q1.15. Returns AIRCRAFT pairs in Q5.15."""
+    def store_samples(self, samples):
+        """Sub-filter bank and delay memory write of the current frame."""
         write = self.frame % DEPTH
-        self.good_frames = min(self.good_frames + 1, self.settle_frames)
-
-        # sub-filter bank
         for antenna, sample in enumerate(samples):
             words = []
             for stream, value in zip(self.history[antenna], sample):
@@ -120,23 +117,35 @@ class KyogaModel:
                 words.append(datapath.subfilter(stream, self.coefficients, self.events))
             self.memory[antenna][write] = tuple(words)
 
-        # MAC lane and derotator
+    def accumulate(self, pairs):
+        """MAC lane sum of one aircraft over its four pairs in the current frame."""
+        acc_i = 0
+        acc_q = 0
+        for antenna, pair in enumerate(pairs):
+            word_i, word_q = self.memory[antenna][(self.frame - pair.delay) % DEPTH]
+            y_i = datapath.horner(word_i, pair.nu, self.events)
+            y_q = datapath.horner(word_q, pair.nu, self.events)
+            product_i, product_q = datapath.weight(y_i, y_q, pair.weight_i, pair.weight_q,
+                                                   self.events)
+            acc_i = datapath.wrap(acc_i + product_i, datapath.ACCUMULATOR_BITS,
+                                  self.events, "accumulator")
+            acc_q = datapath.wrap(acc_q + product_q, datapath.ACCUMULATOR_BITS,
+                                  self.events, "accumulator")
+        return acc_i, acc_q
+
+    def derotate(self, acc, phase):
+        entry = self.table[datapath.table_index(phase)]
+        return datapath.derotate(acc[0], acc[1], entry, self.events)
+
+    def step(self, samples):
+        """samples: ANTENNAS pairs (I, Q) in Q1.15. Returns AIRCRAFT pairs in Q5.15."""
+        self.good_frames = min(self.good_frames + 1, self.settle_frames)
+        self.store_samples(samples)
+
         outputs = []
         for aircraft in range(AIRCRAFT):
-            acc_i = 0
-            acc_q = 0
-            for antenna, pair in enumerate(self.pairs[aircraft]):
-                word_i, word_q = self.memory[antenna][(self.frame - pair.delay) % DEPTH]
-                y_i = datapath.horner(word_i, pair.nu, self.events)
-                y_q = datapath.horner(word_q, pair.nu, self.events)
-                product_i, product_q = datapath.weight(y_i, y_q, pair.weight_i, pair.weight_q,
-                                                       self.events)
-                acc_i = datapath.wrap(acc_i + product_i, datapath.ACCUMULATOR_BITS,
-                                      self.events, "accumulator")
-                acc_q = datapath.wrap(acc_q + product_q, datapath.ACCUMULATOR_BITS,
-                                      self.events, "accumulator")
-            entry = self.table[datapath.table_index(self.phase[aircraft])]
-            outputs.append(datapath.derotate(acc_i, acc_q, entry, self.events))
+            acc = self.accumulate(self.pairs[aircraft])
+            outputs.append(self.derotate(acc, self.phase[aircraft]))
             self.valid[aircraft] = (self.enabled[aircraft]
                                     and all(self.fresh_pairs[aircraft])
                                     and self.fresh_frequency[aircraft]

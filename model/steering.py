@@ -10,7 +10,7 @@ from dataclasses import dataclass, field
 import datapath
 from kyoga_model import AIRCRAFT, ANTENNAS, DEPTH, Pair
 
-QUEUE_DEPTH     = 32
+QUEUE_DEPTH     = 16    # waypoints of two words per aircraft
 BINS            = 256
 DIRECTION_BITS  = 16
 DOPPLER_BITS    = 32
@@ -19,6 +19,8 @@ POSITION_BITS   = 16    # samples, 12 fraction bits
 OFFSET_BITS     = 24    # samples, 16 fraction bits
 POSITION_SHIFT  = 11
 DELAY_FRACTION  = 16
+FRAME_MODULUS   = 1 << 32
+FRAME_HALF      = 1 << 31
 
 
 @dataclass(frozen=True)
@@ -26,6 +28,7 @@ class Waypoint:
     direction: int    # 16 bits unsigned
     doppler:   int    # 32-bit NCO frequency word
     exponent:  int    # slew over 2^k updates
+    frame:     int = 0    # first frame number at which it may be taken
 
 
 @dataclass
@@ -50,28 +53,46 @@ def divide_toward_zero(value, exponent):
     return -quotient if value < 0 else quotient
 
 
-def slew(track):
-    """One update of the linear slew.
+def reached(target, number):
+    """Frame target is reached at frame number, modulo 2^32."""
+    difference = (target - number) % FRAME_MODULUS
+    return difference == 0 or difference >= FRAME_HALF
 
-    An update that takes a waypoint only loads the steps, and the 2^k updates
-    that follow advance, the last one landing on the target exactly. The
+
+def slew(track, frame=None, exponent_u=3):
+    """One update of the linear slew, at update frame number frame.
+
+    The head waypoint is taken only once its frame is reached, and the
+    function returns True when the waypoint taken is late, which is when an
+    update 2^u frames earlier could already have taken it. A waypoint with
+    k = 0 sets direction and Doppler in the update that takes it. Otherwise
+    the update that takes it only loads the steps, and the 2^k updates that
+    follow advance, the last one landing on the target exactly. The
     direction difference is of unsigned values and the Doppler difference of
     signed ones, both divided with rounding toward zero so that no step
-    carries the aircraft past its target.
+    carries the aircraft past its target. frame=None ignores the frames.
     """
     if track.steps == 0:
         if not track.queue:
-            return
+            return False
+        if frame is not None and not reached(track.queue[0].frame, frame):
+            return False
         waypoint = track.queue.popleft()
+        late = frame is not None and (frame - waypoint.frame) % FRAME_MODULUS >= 1 << exponent_u
         track.target_direction = waypoint.direction
         track.target_doppler = waypoint.doppler
+        if waypoint.exponent == 0:
+            track.direction = waypoint.direction
+            track.doppler = waypoint.doppler
+            return late
         track.step_direction = divide_toward_zero(waypoint.direction - track.direction,
                                                   waypoint.exponent)
         track.step_doppler = divide_toward_zero(
             datapath.to_signed(waypoint.doppler, DOPPLER_BITS)
             - datapath.to_signed(track.doppler, DOPPLER_BITS), waypoint.exponent)
         track.steps = 1 << waypoint.exponent
-    elif track.steps == 1:
+        return late
+    if track.steps == 1:
         track.direction = track.target_direction
         track.doppler = track.target_doppler
         track.steps = 0
@@ -80,6 +101,7 @@ def slew(track):
                                                DIRECTION_BITS)
         track.doppler = datapath.to_unsigned(track.doppler + track.step_doppler, DOPPLER_BITS)
         track.steps -= 1
+    return False
 
 
 def interpolated_sine(entry, direction):
@@ -119,14 +141,22 @@ class SteeringEngine:
         self.tracks = [Track() for _ in range(AIRCRAFT)]
         self.delay_clamped = False
         self.queue_overflow = False
+        self.waypoint_late = [False] * AIRCRAFT
 
-    def push(self, aircraft, direction, exponent, doppler):
+    def reset(self):
+        """clk_div4 soft reset: queues, slews, directions and Dopplers."""
+        self.tracks = [Track() for _ in range(AIRCRAFT)]
+        self.delay_clamped = False
+        self.queue_overflow = False
+        self.waypoint_late = [False] * AIRCRAFT
+
+    def push(self, aircraft, direction, exponent, doppler, frame=0):
         queue = self.tracks[aircraft].queue
         if len(queue) == QUEUE_DEPTH:
             self.queue_overflow = True
             return
         queue.append(Waypoint(direction & 0xFFFF, datapath.to_unsigned(doppler, DOPPLER_BITS),
-                              exponent & 0xF))
+                              exponent & 0xF, frame % FRAME_MODULUS))
 
     def coefficients(self, aircraft):
         """Pair words of the aircraft's present direction."""
@@ -144,13 +174,16 @@ class SteeringEngine:
             pairs.append(Pair(whole, nu, weight_i, weight_q))
         return pairs
 
-    def update(self, enabled):
-        """One update period: [(aircraft, four pairs, frequency word)]."""
+    def update(self, frame, exponent_u):
+        """Update of frame number frame: [(aircraft, four pairs, frequency word)].
+
+        Every aircraft is slewed and written, enabled or not, so the state of
+        the engine depends only on the pushes and the update frames.
+        """
         writes = []
         for aircraft in range(AIRCRAFT):
-            if not enabled[aircraft]:
-                continue
-            slew(self.tracks[aircraft])
+            if slew(self.tracks[aircraft], frame, exponent_u):
+                self.waypoint_late[aircraft] = True
             writes.append((aircraft, self.coefficients(aircraft), self.tracks[aircraft].doppler))
         return writes
 
