@@ -242,6 +242,46 @@ clean-flow:
 	rm -rf $(FLOW_DIR)
 
 # ============================================================================
+# Hand-off views
+# ============================================================================
+
+VIEWS_DIR   := $(FLOW_DIR)/views
+VIEWS_FILES := $(VIEWS_DIR)/$(DESIGN).lef \
+               $(foreach corner,ss tt ff,$(VIEWS_DIR)/$(DESIGN)_$(corner).spef $(VIEWS_DIR)/$(DESIGN)_$(corner).lib)
+VIEWS_CHECK  = $(PYTHON_EXE) scripts/check_views.py --views $(VIEWS_DIR) --design $(DESIGN)
+
+.PHONY: views views-case
+
+$(STAMPS)/views: FORCE
+	$(call stamp,flow/views.tcl flow/extract.tcl flow/common.tcl constraints/$(DESIGN).func.sdc constraints/$(DESIGN).scan.sdc,$(OPENROAD) -version; $(call settings,Design and kit|Placement|ECO))
+
+# GDS copy, abstract, netlists, constraints and pin table
+$(VIEWS_DIR)/$(DESIGN).lef: $(STAMPS)/views $(FLOW_DIR)/final.gds
+	VIEWS_STEP=layout $(OPENROAD_RUN) -log $(FLOW_DIR)/logs/views_layout.log flow/views.tcl
+
+# Parasitics and timing model, one corner a session
+$(VIEWS_DIR)/$(DESIGN)_%.spef $(VIEWS_DIR)/$(DESIGN)_%.lib: $(STAMPS)/views $(FLOW_DIR)/final.gds
+	VIEWS_STEP=$* $(OPENROAD_RUN) -log $(FLOW_DIR)/logs/views_$*.log flow/views.tcl
+
+views: $(FLOW_DIR)/final.gds $(VIEWS_FILES)
+	$(VIEWS_CHECK) | tee $(FLOW_DIR)/logs/check_views.log
+
+# The view check must fail on an abstract with one pin renamed, on its ports
+# and pin places alone
+views-case: $(VIEWS_FILES)
+	@mkdir -p $(FLOW_DIR)/tests
+	$(PYTHON) tests/cases/renamed_lef_pin.py $(VIEWS_DIR)/$(DESIGN).lef $(FLOW_DIR)/tests/renamed_pin.lef smp_frame smp_strobe
+	@if $(VIEWS_CHECK) --lef $(FLOW_DIR)/tests/renamed_pin.lef > $(FLOW_DIR)/logs/check_views_case.log; then \
+	  echo "view check passed a renamed pin"; exit 1; \
+	elif [ $$(grep -c '^FAIL ' $(FLOW_DIR)/logs/check_views_case.log) -ne 2 ] || \
+	     ! grep -q '^FAIL   ports abstract .*smp_strobe' $(FLOW_DIR)/logs/check_views_case.log || \
+	     ! grep -q '^FAIL   pin places .*smp_frame' $(FLOW_DIR)/logs/check_views_case.log; then \
+	  cat $(FLOW_DIR)/logs/check_views_case.log; echo "view check failed for another reason"; exit 1; \
+	else \
+	  echo "view check failed on the renamed pin, as it must"; \
+	fi
+
+# ============================================================================
 # Checks
 # ============================================================================
 
