@@ -120,10 +120,10 @@ $(FLOW_DIR)/place.odb: $(STAMPS)/place $(FLOW_DIR)/pdn.odb
 # ============================================================================
 
 $(STAMPS)/cts: FORCE
-	$(call stamp,flow/cts.tcl flow/clock_plan.tcl flow/hold_fast.tcl flow/common.tcl constraints/$(DESIGN).func.sdc,$(OPENROAD) -version; $(call settings,Design and kit|Placement|Clock tree))
+	$(call stamp,flow/cts.tcl flow/clock_plan.tcl flow/hold_fast.tcl flow/common.tcl constraints/$(DESIGN).func.sdc constraints/$(DESIGN).scan.sdc,$(OPENROAD) -version; $(call settings,Design and kit|Placement|Clock tree))
 
 $(STAMPS)/grt: FORCE
-	$(call stamp,flow/grt.tcl flow/hold_fast.tcl flow/common.tcl constraints/$(DESIGN).func.sdc,$(OPENROAD) -version; $(call settings,Design and kit|Placement|Clock tree|Routing))
+	$(call stamp,flow/grt.tcl flow/hold_fast.tcl flow/common.tcl constraints/$(DESIGN).func.sdc constraints/$(DESIGN).scan.sdc,$(OPENROAD) -version; $(call settings,Design and kit|Placement|Clock tree|Routing))
 
 $(STAMPS)/route: FORCE
 	$(call stamp,flow/route.tcl flow/common.tcl,$(OPENROAD) -version; $(call settings,Design and kit|Placement|Routing))
@@ -137,15 +137,24 @@ $(STAMPS)/eco_route: FORCE
 $(STAMPS)/finish: FORCE
 	$(call stamp,flow/finish.tcl flow/extract.tcl flow/common.tcl constraints/$(DESIGN).func.sdc,$(OPENROAD) -version; $(call settings,Design and kit|Placement|Finish))
 
-# Each stage repairs at the slow corner, then hold at the fast corner in a
-# session of its own
+# Each stage repairs at the slow corner, then hold in sessions of its own,
+# one mode and corner each: func at FF, then scan at SS and at FF
+define hold_sessions
+	HOLD_STAGE=$(1) HOLD_MODE=func HOLD_CORNER=ff HOLD_FROM=$(1)_slow HOLD_TO=$(1)_func_fast \
+	    $(OPENROAD_RUN) -log $(FLOW_DIR)/logs/$(1)_func_fast.log flow/hold_fast.tcl
+	HOLD_STAGE=$(1) HOLD_MODE=scan HOLD_CORNER=ss HOLD_FROM=$(1)_func_fast HOLD_TO=$(1)_scan_slow \
+	    $(OPENROAD_RUN) -log $(FLOW_DIR)/logs/$(1)_scan_slow.log flow/hold_fast.tcl
+	HOLD_STAGE=$(1) HOLD_MODE=scan HOLD_CORNER=ff HOLD_FROM=$(1)_scan_slow HOLD_TO=$(1) \
+	    $(OPENROAD_RUN) -log $(FLOW_DIR)/logs/$(1)_scan_fast.log flow/hold_fast.tcl
+endef
+
 $(FLOW_DIR)/cts.odb: $(STAMPS)/cts $(FLOW_DIR)/place.odb
 	$(OPENROAD_RUN) -log $(FLOW_DIR)/logs/cts.log flow/cts.tcl
-	HOLD_STAGE=cts $(OPENROAD_RUN) -log $(FLOW_DIR)/logs/cts_hold.log flow/hold_fast.tcl
+	$(call hold_sessions,cts)
 
 $(FLOW_DIR)/grt.odb: $(STAMPS)/grt $(FLOW_DIR)/cts.odb
 	$(OPENROAD_RUN) -log $(FLOW_DIR)/logs/grt.log flow/grt.tcl
-	HOLD_STAGE=grt $(OPENROAD_RUN) -log $(FLOW_DIR)/logs/grt_hold.log flow/hold_fast.tcl
+	$(call hold_sessions,grt)
 
 $(FLOW_DIR)/route.odb: $(STAMPS)/route $(FLOW_DIR)/grt.odb
 	$(OPENROAD_RUN) -log $(FLOW_DIR)/logs/route.log flow/route.tcl
@@ -172,6 +181,14 @@ $(FLOW_DIR)/eco_scan_fast.odb: $(FLOW_DIR)/eco_scan_slow.odb
 
 $(FLOW_DIR)/eco.odb: $(STAMPS)/eco_route $(FLOW_DIR)/eco_scan_fast.odb
 	$(OPENROAD_RUN) -log $(FLOW_DIR)/logs/eco_route.log flow/eco_route.tcl
+
+# Hold and removal on the rerouted layout, a session per mode and corner
+.PHONY: eco-check
+eco-check: $(FLOW_DIR)/eco.odb
+	for mode in func scan; do for corner in ss ff; do \
+	  ECO_CHECK=1 ECO_MODE=$$mode ECO_CORNER=$$corner ECO_FROM=eco \
+	  $(OPENROAD_RUN) -log $(FLOW_DIR)/logs/eco_check_$${mode}_$$corner.log flow/eco.tcl; \
+	done; done
 
 $(FLOW_DIR)/final.odb: $(STAMPS)/finish $(FLOW_DIR)/eco.odb
 	$(OPENROAD_RUN) -log $(FLOW_DIR)/logs/finish.log flow/finish.tcl
@@ -253,7 +270,7 @@ VIEWS_CHECK  = $(PYTHON_EXE) scripts/check_views.py --views $(VIEWS_DIR) --desig
 .PHONY: views views-case
 
 $(STAMPS)/views: FORCE
-	$(call stamp,flow/views.tcl flow/extract.tcl flow/common.tcl constraints/$(DESIGN).func.sdc constraints/$(DESIGN).scan.sdc,$(OPENROAD) -version; $(call settings,Design and kit|Placement|ECO))
+	$(call stamp,flow/views.tcl flow/views_arcs.tcl flow/extract.tcl flow/common.tcl constraints/$(DESIGN).func.sdc constraints/$(DESIGN).scan.sdc,$(OPENROAD) -version; $(call settings,Design and kit|Placement|ECO))
 
 # GDS copy, abstract, netlists, constraints and pin table
 $(VIEWS_DIR)/$(DESIGN).lef: $(STAMPS)/views $(FLOW_DIR)/final.gds
@@ -311,8 +328,8 @@ ci: model-check bench-signoff place check-floorplan check-floorplan-case check-s
 # Sign-off
 # ============================================================================
 
-OWN_CHECKS := clock-report design-stats scan-shift fourstate
-.PHONY: signoff signoff-run scan-shift-case design-stats-case $(OWN_CHECKS)
+OWN_CHECKS := clock-report design-stats scan-shift fourstate ir-estimate
+.PHONY: signoff signoff-run scan-shift-case design-stats-case ir-estimate-case $(OWN_CHECKS)
 
 # Insertion delay and crossing skew, one corner loaded at a time, on the
 # extracted final layout
@@ -356,6 +373,21 @@ scan-shift-case: $(FLOW_DIR)/final.odb
 	  cat $(FLOW_DIR)/logs/scan_sim_case.log; echo "scan shift simulation failed for another reason"; exit 1; \
 	else \
 	  echo "scan shift simulation failed on chain 5 only, as it must"; \
+	fi
+
+# Static drop per rail at the specified macro power, on sign-off's instance power
+ir-estimate: $(FLOW_DIR)/final.odb
+	$(OPENROAD_RUN) -log $(FLOW_DIR)/logs/ir_estimate.log scripts/ir_estimate.tcl
+
+# The drop estimate must fail with the register files at ten times their power
+ir-estimate-case: $(FLOW_DIR)/final.odb
+	@if IR_CASE=tests/cases/hot_delay_memory.tcl IR_DIR=$(FLOW_DIR)/tests/ir \
+	    $(OPENROAD_RUN) -log $(FLOW_DIR)/logs/ir_estimate_case.log scripts/ir_estimate.tcl; then \
+	  echo "drop estimate passed hot register files"; exit 1; \
+	elif ! grep -q '^VDD  FAIL' $(FLOW_DIR)/logs/ir_estimate_case.log; then \
+	  echo "drop estimate failed, but not on the drop"; exit 1; \
+	else \
+	  echo "drop estimate failed on hot register files, as it must"; \
 	fi
 
 # No control output unknown after reset, in a four-state simulator

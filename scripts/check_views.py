@@ -12,6 +12,9 @@ import sys
 TOLERANCE_UM = 0.001
 SUPPLY_LAYER = "M9"
 
+# Held constant by case analysis in func mode, so without timing arcs
+CONSTANT_PORTS = {"scan_en", "scan_mode"}
+
 failures = 0
 
 
@@ -73,6 +76,7 @@ def read_lef(path, design):
 
 # Liberty groups as (kind, argument, attributes, children)
 def liberty_groups(text):
+    text = re.sub(r"/\*.*?\*/", " ", text, flags=re.S)
     tokens = re.finditer(r'(\w+)\s*\(([^)]*)\)\s*\{|\}|(\w+)\s*:\s*("[^"]*"|[^;]*);', text)
     root = ("root", "", {}, [])
     stack = [root]
@@ -286,12 +290,15 @@ def main():
         result(count > 0, f"arcs {view}",
                f"{count} arcs on {len(ports) - len(bare)} of {len(ports)} ports: "
                + ", ".join(f"{kind} {number}" for kind, number in sorted(kinds.items())))
+        untimed = [name for name in bare if name not in CONSTANT_PORTS]
         groups = {}
-        for name in bare:
+        for name in untimed:
             base = re.sub(r"\[\d+\]$", "", name)
             groups[base] = groups.get(base, 0) + 1
-        print(f"{'note:':<6} {'':<24} {len(bare)} ports without arcs: "
-              + ", ".join(f"{base} {number}" if number > 1 else base for base, number in groups.items()))
+        result(not untimed, f"timed ports {view}",
+               f"{len(untimed)} ports without arcs"
+               + (": " + ", ".join(f"{base} {number}" if number > 1 else base for base, number in groups.items())
+                  if untimed else f", besides the constant {' '.join(sorted(CONSTANT_PORTS & set(bare)))}"))
 
     # Parasitics
     for corner in ("ss", "tt", "ff"):
