@@ -54,29 +54,78 @@ if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
 # ============================================================================
 
 # Every sink's late latency, as {clock {pin seconds}}: register clock pins and
-# the macros' clock pins
+# the macros' clock pins, gated or not. A macro pin without a clock arrival
+# is listed in missing_macro_pins, since it would drop out of the counts.
 proc sink_latencies {} {
-    global macro_clock_pins
+    global macro_clock_pins missing_macro_pins
     set pins [all_registers -clock_pins]
+    set macro_pins {}
     foreach macro [macro_insts] {
         foreach name $macro_clock_pins {
             set pin [get_pins -quiet [$macro getName]/$name]
             if {[llength $pin]} {
                 lappend pins $pin
+                lappend macro_pins [get_full_name $pin]
             }
         }
     }
     # arrivals are searched once, before the clock pins are read
     find_timing_paths -group_path_count 1
     set found {}
+    set missing_macro_pins {}
     foreach pin $pins {
         # the divider flops are the divided clocks' sources, not sinks
         if {[file dirname [get_full_name $pin]] in $::divider_flops} continue
-        dict for {clock latency} [clock_pin_latency $pin max] {
+        set latencies [clock_pin_latency $pin max]
+        if {![dict size $latencies] && [get_full_name $pin] in $macro_pins} {
+            lappend missing_macro_pins [get_full_name $pin]
+        }
+        dict for {clock latency} $latencies {
             dict set found $clock [get_full_name $pin] $latency
         }
     }
     return $found
+}
+
+# The clock gate in front of a macro clock pin, or "-"
+proc gate_of_pin {pin} {
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+    if {[llength $driver] && [string match ICG* [get_property [get_cells -of_objects $driver] ref_name]]} {
+        return [get_full_name [get_cells -of_objects $driver]]
+    }
+    return -
+}
+
+# Clock skew, in ps, of every setup path of the macro's own clock into its
+# data inputs and out of its clock pins, one per endpoint: capturing less
+# launching arrival
+proc macro_skews {macro clock} {
+    global macro_clock_pins
+    set inputs {}
+    set clocks {}
+    foreach pin [get_pins [$macro getName]/*] {
+        set name [get_property $pin name]
+        if {$name in $macro_clock_pins} {
+            lappend clocks $pin
+        } elseif {[get_property $pin direction] eq "input"} {
+            lappend inputs $pin
+        }
+    }
+    set skews {}
+    set clock [get_clocks $clock]
+    foreach {option pins other} [list -to $inputs -from -from $clocks -to] {
+        if {![llength $pins]} continue
+        foreach path [find_timing_paths $option $pins $other $clock -path_delay max \
+                          -group_path_count 1000000 -endpoint_path_count 1] {
+            if {![$path is_check]} continue
+            # a clock gate's enable check is timed against the gate's own,
+            # earlier, clock and is no register that captures from the macro
+            set end_cell [get_cells -of_objects [$path pin]]
+            if {[string match ICG* [get_property $end_cell ref_name]]} continue
+            lappend skews [expr {[$path clk_skew] * 1e12}]
+        }
+    }
+    return $skews
 }
 
 proc clock_pin_of {pin_name} {
@@ -162,6 +211,51 @@ puts $report "earliest and latest sinks"
 foreach {clock pins} $extremes {
     foreach {pin latency} $pins {
         puts $report [format "  %-10s %10.1f  %s" $clock $latency $pin]
+    }
+}
+
+foreach pin $missing_macro_pins {
+    lappend failures "macro clock pin $pin has no clock arrival"
+}
+
+puts $report ""
+puts $report "macro clock pins, and skew to the registers that launch into and capture from each macro"
+puts $report [format "%-36s %-6s %-52s %10s %8s %12s %12s %8s" macro pin gate arrival_ps paths skew_min_ps skew_max_ps result]
+foreach macro [macro_insts] {
+    set skews {}
+    foreach name $macro_clock_pins {
+        set pin [get_pins -quiet [$macro getName]/$name]
+        if {![llength $pin]} continue
+        set arrival -
+        dict for {clock pins} $latencies {
+            if {[dict exists $pins [get_full_name $pin]]} {
+                set arrival [format %.1f [expr {[dict get $pins [get_full_name $pin]] * 1e12}]]
+                if {![llength $skews]} {
+                    set skews [macro_skews $macro $clock]
+                }
+            }
+        }
+        set failure ""
+        if {![llength $skews]} {
+            set low -
+            set high -
+            set result FAIL
+            set failure "no timed paths at [$macro getName]"
+        } else {
+            lassign [stats $skews] low high mean
+            set result pass
+            if {max(abs($low), abs($high)) > $skew_target} {
+                set result FAIL
+                set failure "[$macro getName] skew [format %.1f $low] to [format %.1f $high] ps"
+            }
+            set low [format %.1f $low]
+            set high [format %.1f $high]
+        }
+        if {$failure ne "" && $failure ni $failures} {
+            lappend failures $failure
+        }
+        puts $report [format "%-36s %-6s %-52s %10s %8d %12s %12s %8s" [$macro getName] $name [gate_of_pin $pin] \
+            $arrival [llength $skews] $low $high $result]
     }
 }
 
