@@ -328,8 +328,8 @@ ci: model-check bench-signoff place check-floorplan check-floorplan-case check-s
 # Sign-off
 # ============================================================================
 
-OWN_CHECKS := clock-report design-stats scan-shift fourstate ir-estimate
-.PHONY: signoff signoff-run scan-shift-case design-stats-case ir-estimate-case $(OWN_CHECKS)
+OWN_CHECKS := clock-report design-stats scan-shift fourstate ir-estimate divsync-sim
+.PHONY: signoff signoff-run scan-shift-case design-stats-case ir-estimate-case divsync-sim-case $(OWN_CHECKS)
 
 # Insertion delay and crossing skew, one corner loaded at a time, on the
 # extracted final layout
@@ -388,6 +388,26 @@ ir-estimate-case: $(FLOW_DIR)/final.odb
 	  echo "drop estimate failed, but not on the drop"; exit 1; \
 	else \
 	  echo "drop estimate failed on hot register files, as it must"; \
+	fi
+
+# Divided clocks against clk_core, phase outputs and latency across divider
+# syncs in zero-delay netlist and RTL runs, beside STA crossing arrivals
+divsync-sim: $(FLOW_DIR)/final.odb
+	$(PYTHON) scripts/divsync_sim.py
+
+# The divider-sync simulation must fail on cmb_phase, and pass smp_phase,
+# once the cmb_phase flop's data is inverted
+divsync-sim-case: $(FLOW_DIR)/final.odb
+	@mkdir -p $(FLOW_DIR)/tests $(FLOW_DIR)/logs
+	$(PYTHON) tests/cases/inverted_cmb_phase.py $(FLOW_DIR)/final.v $(FLOW_DIR)/tests/inverted_cmb_phase.v
+	@if $(PYTHON) scripts/divsync_sim.py --netlist $(FLOW_DIR)/tests/inverted_cmb_phase.v --skip rtl,sta \
+	    --work $(FLOW_DIR)/tests/divsync_sim > $(FLOW_DIR)/logs/divsync_sim_case.log; then \
+	  echo "divider-sync simulation passed an inverted cmb_phase"; exit 1; \
+	elif ! grep -qE '^netlist +cmb_phase .* FAIL$$' $(FLOW_DIR)/logs/divsync_sim_case.log || \
+	     ! grep -qE '^netlist +smp_phase .* pass$$' $(FLOW_DIR)/logs/divsync_sim_case.log; then \
+	  cat $(FLOW_DIR)/logs/divsync_sim_case.log; echo "divider-sync simulation failed for another reason"; exit 1; \
+	else \
+	  echo "divider-sync simulation failed on cmb_phase, as it must"; \
 	fi
 
 # No control output unknown after reset, in a four-state simulator
