@@ -10,6 +10,7 @@
     "rtl/dbf_combiner_port.sv",
     "rtl/dbf_delay_mem.sv",
     "rtl/dbf_derotator.sv",
+    "rtl/dbf_frame.sv",
     "rtl/dbf_mac_lane.sv",
     "rtl/dbf_ram_128x64.sv",
     "rtl/dbf_ram_256x32.sv",
