@@ -10,6 +10,7 @@
     "rtl/dbf_combiner_port.sv",
     "rtl/dbf_delay_mem.sv",
     "rtl/dbf_derotator.sv",
+    "rtl/dbf_frame.sv",
     "rtl/dbf_mac_lane.sv",
     "rtl/dbf_ram_128x64.sv",
     "rtl/dbf_ram_256x32.sv",
@@ -59,7 +60,9 @@
       "+test=north_strobes",
       "+test=enables",
       "+test=collisions",
-      "+test=steering"
+      "+test=steering",
+      "+test=frame_control",
+      "+test=coherence"
     ],
     "timescale": "1ns/1ps"
   },
