@@ -60,7 +60,9 @@
       "+test=north_strobes",
       "+test=enables",
       "+test=collisions",
-      "+test=steering"
+      "+test=steering",
+      "+test=frame_control",
+      "+test=coherence"
     ],
     "timescale": "1ns/1ps"
   },
