@@ -59,7 +59,9 @@
       "+test=north_strobes",
       "+test=enables",
       "+test=collisions",
-      "+test=steering"
+      "+test=steering",
+      "+test=fresh,steer_words,registers,steer_limits",
+      "+test=scan_reset,scan_soft_reset,scan_hold,scan_pulse"
     ],
     "timescale": "1ns/1ps"
   },

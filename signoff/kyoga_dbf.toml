@@ -45,19 +45,6 @@ name  = "fakeram7_128x64"
 model = ["rtl/models/fakeram7_128x64.sv"]
 
 # ----------------------------------------------------------------------------
-# Benches
-# ----------------------------------------------------------------------------
-
-# register-level rules: fresh coefficient flags, steering words, address
-# map, sine interpolation limits, and in scan mode the reset, the soft resets
-# and divider holds
-[[extra_bench]]
-top      = "kyoga_dbf_rules_tb"
-files    = ["tb/kyoga_dbf_rules_tb.sv"]
-plusargs = ["+test=fresh", "+test=steer_words", "+test=registers", "+test=steer_limits", "+test=scan_reset",
-            "+test=scan_soft_reset", "+test=scan_hold"]
-
-# ----------------------------------------------------------------------------
 # Coverage
 # ----------------------------------------------------------------------------
 
