@@ -62,7 +62,8 @@
       "+test=collisions",
       "+test=steering",
       "+test=frame_control",
-      "+test=coherence"
+      "+test=fresh,steer_words,registers,steer_limits",
+      "+test=scan_reset,scan_soft_reset,scan_hold,scan_pulse"
     ],
     "timescale": "1ns/1ps"
   },
