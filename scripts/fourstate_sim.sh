@@ -98,7 +98,7 @@ build_netlist() {
     echo "// nco_probe.svh, written by scripts/fourstate_sim.sh from $NETLIST"
     for aircraft in 0 1 2 3; do
       for bit in $(seq 0 31); do
-        name="\\u_derotator.g_nco[$aircraft].phase[$bit]_reg"
+        name="\\u_derotator.nco_phase${aircraft}[$bit]_reg"
         grep -qF "$name " "$NETLIST" || { echo "NCO flop $name not in the netlist" >&2; return 1; }
         echo "  assign nco_probe[$((32 * aircraft + bit))] = dut.$name .QN;"
       done
