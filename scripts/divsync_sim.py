@@ -249,7 +249,8 @@ def simulate(binary, folder, label, log_lines):
 # ============================================================================
 
 def parse_run(text):
-    run = {"probes": [], "phases": {}, "syncs": {}, "latency": {}, "errors": None, "verdict": None}
+    run = {"probes": [], "phases": {}, "syncs": {}, "latency": {}, "activation": None, "errors": None,
+           "verdict": None}
     for line in text.splitlines():
         if line.startswith("PROBE "):
             match = re.match(r"PROBE (\S+) +(\S+) +rises +(\d+) off_edge (\d+) missed (\d+) extra (\d+)$", line)
@@ -263,7 +264,8 @@ def parse_run(text):
             run["phases"][match.group(1)] = (match.group(2), int(match.group(3)), int(match.group(4)))
         elif line.startswith("SYNC "):
             match = re.match(r"SYNC (\S+) phase (\d) edge (-?\d+) periods (.*) stretch (\S+) "
-                             r"valid_after_frames (-?\d+) invalid_sums (\d+)$", line)
+                             r"valid_after_frames (-?\d+) invalid_sums (\d+) load_edge (-?\d+) load_frame (\d+) "
+                             r"valid_after_load (-?\d+) early_valid (\d+)$", line)
             if not match:
                 return None, f"unparsed line: {line}"
             run["syncs"][match.group(1)] = match.groups()[1:]
@@ -272,12 +274,17 @@ def parse_run(text):
             if not match:
                 return None, f"unparsed line: {line}"
             run["latency"][match.group(1)] = tuple(int(value) for value in match.groups()[1:])
+        elif line.startswith("ACTIVATION "):
+            match = re.match(r"ACTIVATION aircraft (\d) frame (\d+)$", line)
+            if not match:
+                return None, f"unparsed line: {line}"
+            run["activation"] = (int(match.group(1)), int(match.group(2)))
         elif line.startswith("ERRORS "):
             run["errors"] = int(line.split()[1])
         elif line.startswith("DIVSYNC TB "):
             run["verdict"] = line.split()[2]
     if run["errors"] is None or run["verdict"] is None or len(run["latency"]) != 8 or len(run["syncs"]) != 8 \
-            or len(run["phases"]) != 2 or len(run["probes"]) != len(NETLIST_PROBES):
+            or len(run["phases"]) != 2 or len(run["probes"]) != len(NETLIST_PROBES) or run["activation"] is None:
         return None, "report incomplete"
     return run, None
 
@@ -329,7 +336,7 @@ def main():
         os.makedirs(folder, exist_ok=True)
         if part == "netlist":
             if not os.path.isfile(args.netlist):
-                failures.append(f"no netlist {args.netlist}")
+                failures.append(f"netlist: no netlist {args.netlist}")
                 continue
             sources, error = netlist_sources(args.netlist, os.path.join(args.flow_dir, "kit"), folder)
             defines = ["-DNETLIST"]
@@ -337,7 +344,7 @@ def main():
             sources, error = rtl_sources(), None
             defines = []
         if error:
-            failures.append(error)
+            failures.append(f"{part}: {error}")
             continue
         binary, error = verilate(sources, defines, folder, notes, part)
         if error:
@@ -358,12 +365,12 @@ def main():
     # Arrivals, one corner a session
     if "sta" not in skipped:
         if not os.path.isfile(args.odb):
-            failures.append(f"no database {args.odb}")
+            failures.append(f"sta: no database {args.odb}")
         else:
             for corner in ("ss", "ff"):
                 paths, error = sta_corner(args, corner, args.work, notes)
                 if error:
-                    failures.append(error)
+                    failures.append(f"sta: {error}")
                 else:
                     arrivals[corner] = paths
 
@@ -383,7 +390,7 @@ def main():
         for source, target in PAIRS:
             rows = [path for path in arrivals[corner] if path[1] == source and path[2] == target]
             if not rows:
-                failures.append(f"{corner}: no crossing paths from {source} to {target}")
+                failures.append(f"sta {corner}: no crossing paths from {source} to {target}")
                 lines.append(f"{corner:<6} {source:<9} {target:<9} {0:>6} {'-':>15} {'-':>15} {'-':>15} {'FAIL':>6}")
                 continue
             launches = [row[4] for row in rows]
@@ -392,7 +399,7 @@ def main():
             worst = max(abs(value) for value in skews)
             result = "pass" if worst <= SKEW_LIMIT_PS else "FAIL"
             if result == "FAIL":
-                failures.append(f"{corner}: {source} to {target} skew {min(skews):.1f} to {max(skews):.1f} ps")
+                failures.append(f"sta {corner}: {source} to {target} skew {min(skews):.1f} to {max(skews):.1f} ps")
             lines.append(f"{corner:<6} {source:<9} {target:<9} {len(rows):>6} "
                          f"{min(launches):>7.1f}-{max(launches):<7.1f} {min(captures):>7.1f}-{max(captures):<7.1f} "
                          f"{min(skews):>7.1f} {max(skews):>7.1f} {result:>6}")
@@ -428,24 +435,30 @@ def main():
 
     lines.append("Latency per divider sync, impulse on antenna 0 to the valid sum of aircraft 3 "
                  f"(core cycles, less the centre offset), expected {LATENCY_CYCLES}")
-    lines.append(f"{'run':<8} {'step':<6} {'phase':>5} {'periods':<16} {'invalid':>7} {'valid_after':>11} "
-                 f"{'capture':>8} {'launch':>7} {'valid':>5} {'latency':>7} {'result':>6}")
+    lines.append(f"{'run':<8} {'step':<6} {'phase':>5} {'periods':<16} {'load':>6} {'number':>6} {'invalid':>7} "
+                 f"{'early':>5} {'valid_after':>11} {'after_load':>10} {'capture':>8} {'launch':>7} {'valid':>5} "
+                 f"{'latency':>7} {'result':>6}")
     for part in ("netlist", "rtl"):
         if part not in runs:
             lines.append(f"{part:<8} not run")
             continue
         seen = set()
         for step, (phase, capture, launch, valid, cycles) in runs[part]["latency"].items():
-            _, _, periods, stretch, frames, invalid = runs[part]["syncs"][step]
+            _, _, periods, stretch, frames, invalid, load, number, after_load, early = runs[part]["syncs"][step]
             periods = " ".join(item.split("@")[0] for item in periods.split())
-            result = "pass" if cycles == LATENCY_CYCLES and valid == 1 and stretch == "pass" else "FAIL"
+            result = "pass" if cycles == LATENCY_CYCLES and valid == 1 and stretch == "pass" and early == "0" \
+                else "FAIL"
             if result == "FAIL":
                 failures.append(f"{part}: {step} (phase {phase}) latency {cycles}, valid {valid}, "
-                                f"stretch {stretch}")
+                                f"stretch {stretch}, early valid sums {early}")
             seen.add(cycles)
             frames = f"{frames} fr" if int(frames) >= 0 else "never"
-            lines.append(f"{part:<8} {step:<6} {phase:>5} {periods:<16} {invalid:>7} {frames:>11} {capture:>8} "
-                         f"{launch:>7} {valid:>5} {cycles:>7} {result:>6}")
+            after_load = f"{after_load} fr" if int(after_load) >= 0 else "-"
+            if int(load) < 0:
+                load, number = "-", "-"
+            lines.append(f"{part:<8} {step:<6} {phase:>5} {periods:<16} {load:>6} {number:>6} {invalid:>7} "
+                         f"{early:>5} {frames:>11} {after_load:>10} {capture:>8} {launch:>7} {valid:>5} "
+                         f"{cycles:>7} {result:>6}")
         if len(seen) > 1:
             failures.append(f"{part}: latency changes across the syncs: {sorted(seen)}")
         if runs[part]["errors"]:
@@ -455,12 +468,29 @@ def main():
             if runs["rtl"]["latency"][step][4] != runs["netlist"]["latency"][step][4]:
                 failures.append(f"{step}: netlist and RTL latencies differ")
     lines.append("")
-    lines.append("Latency is measured on sums with cmb_valid high only. After an out-of-phase pulse the sums")
-    lines.append("stay invalid until the good-frame count is back: invalid counts the sums of aircraft 3 sent")
-    lines.append("with cmb_valid low in the step, valid_after the frames from the pulse to the first valid sum")
-    lines.append("read after the CLOCK_STATUS checks. periods lists the divided periods other than 2 and 4.")
+    for part in ("netlist", "rtl"):
+        if part in runs:
+            aircraft, frame = runs[part]["activation"]
+            lines.append(f"{part}: aircraft {aircraft} activated at frame {frame} with start phase 0")
+    lines.append("Latency is measured on sums with cmb_valid high only. The frame number is loaded at a slot 0")
+    lines.append("pulse in the set-up and again after every out-of-phase pulse, whose slip holds the good-frame")
+    lines.append("count at zero until that reload. load and number give the edge of the loading pulse and the")
+    lines.append("number loaded, invalid the sums of aircraft 3 sent with cmb_valid low in the step, early the")
+    lines.append("valid ones from the pulse to 63 + TAPS frames after the reload, valid_after and after_load")
+    lines.append("the frames from the pulse and from the reload to the first valid sum. periods lists the")
+    lines.append("divided periods other than 2 and 4.")
     lines.append("")
     lines.extend(notes)
+    lines.append("")
+
+    # Result of each part. A failure that names no part counts against all.
+    for part in PARTS:
+        own = [failure for failure in failures if re.match(re.escape(part) + r"[ :]", failure)
+               or not re.match(r"(" + "|".join(PARTS) + r")[ :]", failure)]
+        if part in skipped:
+            lines.append(f"PART {part:<8} not run")
+        else:
+            lines.append(f"PART {part:<8} {'FAIL' if own else 'pass'}")
     lines.append("")
     if failures:
         lines.extend(f"FAIL   {failure}" for failure in failures)
