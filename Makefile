@@ -23,7 +23,7 @@ RTL_FILES ?= $(shell if [ -f design.json ]; then \
     $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'; \
     else ls rtl/*.sv rtl/models/*.sv 2>/dev/null; fi)
 
-UNITS := dbf_clocks dbf_regs dbf_capture dbf_subfilter dbf_delay_mem \
+UNITS := dbf_clocks dbf_frame dbf_regs dbf_capture dbf_subfilter dbf_delay_mem \
          dbf_coef_file dbf_mac_lane dbf_derotator dbf_combiner_port dbf_steering
 
 # ============================================================================
@@ -307,7 +307,7 @@ SIGNOFF_CFG   := signoff/$(DESIGN).toml
 SIGNOFF_OUT   := build/signoff
 CI_GROUPS     ?= lock,design,bench,mutants,coverage
 
-.PHONY: model-check bench-signoff early ci
+.PHONY: model-check bench-signoff coherence early ci
 
 # Bit-exact model and filter design checks
 model-check:
@@ -317,12 +317,16 @@ model-check:
 bench-signoff:
 	$(SIGNOFF) run $(SIGNOFF_CFG) --only $(CI_GROUPS) -j 8 --out $(SIGNOFF_OUT)/ci_function
 
+# Two slices kept in step through resets, strobes and register traffic
+coherence:
+	bash tb/run_coherence.sh
+
 # Constraints and taps on the placed database, both modes
 early: $(FLOW_DIR)/place.odb
 	$(SIGNOFF) run $(SIGNOFF_CFG) --early $(FLOW_DIR)/place.odb -j 8 --out $(SIGNOFF_OUT)/ci_early
 
 # Everything a landing runs
-ci: model-check bench-signoff place check-floorplan check-floorplan-case check-scan-case early
+ci: model-check bench-signoff coherence place check-floorplan check-floorplan-case check-scan-case early
 
 # ============================================================================
 # Sign-off
