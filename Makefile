@@ -216,7 +216,7 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb $(FLOW_DIR)/klayout.lyt
 # Targets
 # ============================================================================
 
-.PHONY: synth unit-area floorplan pdn place cts grt route eco final gds check-floorplan check-floorplan-case check-scan-case clean-flow
+.PHONY: synth unit-area floorplan pdn place cts grt route eco final gds check-floorplan check-floorplan-case check-outline-case check-scan-case clean-flow
 
 synth:     $(FLOW_DIR)/synth.v
 unit-area: $(FLOW_DIR)/unit_area.txt
@@ -241,6 +241,17 @@ check-floorplan-case: $(FLOW_DIR)/place.odb
 	  echo "floorplan check passed a turned macro"; exit 1; \
 	else \
 	  echo "floorplan check failed on the turned macro, as it must"; \
+	fi
+
+# The floorplan check must fail on the outline against another frozen size
+check-outline-case: $(FLOW_DIR)/place.odb
+	@if CHECK_CORE_SIZE="298.08 75.06" $(OPENROAD_RUN) \
+	    -log $(FLOW_DIR)/logs/check_outline_case.log scripts/check_floorplan.tcl; then \
+	  echo "floorplan check passed a core of another size"; exit 1; \
+	elif ! grep -q '^FAIL   outline ' $(FLOW_DIR)/logs/check_outline_case.log; then \
+	  echo "floorplan check failed, but not on the outline"; exit 1; \
+	else \
+	  echo "floorplan check failed on the outline, as it must"; \
 	fi
 
 # The floorplan check must fail on a copy with one scan chain link cut
@@ -326,7 +337,7 @@ early: $(FLOW_DIR)/place.odb
 	$(SIGNOFF) run $(SIGNOFF_CFG) --early $(FLOW_DIR)/place.odb -j 8 --out $(SIGNOFF_OUT)/ci_early
 
 # Everything a landing runs
-ci: model-check bench-signoff coherence place check-floorplan check-floorplan-case check-scan-case early
+ci: model-check bench-signoff coherence place check-floorplan check-floorplan-case check-outline-case check-scan-case early
 
 # ============================================================================
 # Sign-off

@@ -64,9 +64,25 @@ foreach inst $cells {
 }
 set placed [expr {($placed_area + $macro_area) / $core_area}]
 
-# Rounding the height up to whole row pairs may take up to two points
-result [expr {$planned <= $core_utilization + 0.005 && $planned >= $core_utilization - 0.02}] utilization \
-    [format "%.3f of the core at the floorplan with scan (target %.2f), %.3f placed" $planned $core_utilization $placed]
+# Once the outline is frozen with the RTL, the core must keep the frozen
+# size, which was set at the starting utilization. Changes after the freeze
+# fill it further, so the utilization is then reported, not held to the
+# starting target.
+if {[info exists ::env(CHECK_CORE_SIZE)]} {
+    set core_size $::env(CHECK_CORE_SIZE)
+}
+if {[llength $core_size] == 2} {
+    lassign $core_size frozen_width frozen_height
+    set width  [um [$core dx]]
+    set height [um [$core dy]]
+    result [expr {abs($width - $frozen_width) < 0.005 && abs($height - $frozen_height) < 0.005}] outline \
+        [format "core %.2f x %.2f um, frozen at %.2f x %.2f um; %.3f of the core at the floorplan with scan, %.3f placed" \
+            $width $height $frozen_width $frozen_height $planned $placed]
+} else {
+    # Rounding the height up to whole row pairs may take up to two points
+    result [expr {$planned <= $core_utilization + 0.005 && $planned >= $core_utilization - 0.02}] utilization \
+        [format "%.3f of the core at the floorplan with scan (target %.2f), %.3f placed" $planned $core_utilization $placed]
+}
 
 # ============================================================================
 # Region density
