@@ -74,7 +74,7 @@ The table compares the design's own bench alone with the release bars.
 ============================== ============= ============= ===========
 Draw                           Frozen RTL    Now           Release bar
 ============================== ============= ============= ===========
-all (30)                       24            28            26
+all (30)                       24            29            26
 control (20)                   19            20            14
 ============================== ============= ============= ===========
 
@@ -84,18 +84,22 @@ synchronous domain resets directly, so a rst_n pulse that holds no rising
 clk_core edge must reset nothing, and the inverted gate passes a pulse at
 the falling edge that resets aircraft 2's NCO.
 
-Two mutants of the new draw survive. Survivor 14 holds a delay-memory read
-clock gate open at every edge, which only spends power, since the macro
-holds its read data while its read enable is low; no port-level test can
-tell it, and sign-off's proof did not settle it. Survivor 24 changes the
-lane's second-frame record of an aircraft's enable (enable_before), which
-only holds the aircraft's clock gate open for a second frame after a
-disable (gate_enable = enable | enable_last | enable_before). With the
-mutant the gate stays open for one frame after the disable instead of two.
-If the derotator still needs the gated state in that second frame, a
-disable followed by a check of the last valid sum tells the mutant; if it
-does not, the mutant is a power-only change. That was not settled in this
-run, so the survivor stays listed and needs that test.
+Two mutants of the new draw survived that run. Survivor 14 holds a
+delay-memory read clock gate open at every edge. That only adds read-clock
+edges at which the macro's read enable is low, and the macro model loads its
+read data only while the read enable is high, so the change spends power
+and is not seen at any port; sign-off's proof did not settle it, and it
+stays listed. Survivor 24 inverts the lane's second-frame enable record
+(enable_before) of aircraft 2, which holds the aircraft's clock gate open
+in the frame after a disable. Traced in the mutated netlist, it lets
+aircraft 2's NCO advance once between a clk_core soft reset and the
+aircraft's first decision edge, when the reset ends at an odd phase count,
+so NCO_PHASE2 reads 0x50000003 instead of 0 after the reset. The resets
+run now reads every NCO phase after two clk_core soft resets (at slots 3
+and 14), and the mutant fails it. Only the reset at slot 14 catches it,
+so a change of the bench's register timing could lose the catch. With
+that check the design's own bench catches 29 of 30 and 20 of 20, and its
+runs take 37.3 s in sign-off's build.
 
 Not run
 -------
