@@ -23,9 +23,16 @@ place-3, landing check      a79db2a  placement   +0.4     0.0      -19.2 FF  not
 cts-1 to cts-4              e29c00e  clock tree  \-       \-       \-        not routed \-     \-          04_clock_tree.rst
 full-1                      18f1f28  GDS         +21.9    0.0      -142.9 SS 0          0      7981        05_first_full_pass.rst
 full-2, ECO                 7e91653  GDS         +20.8    0.0      -26.2 FF  0          0      8043        05_first_full_pass.rst
+full-3, routed              71f2a3f  route       +17.9    0.0      +1.9 FF   0          0      \-          09_full3_gated.rst
+grt-4, frame-timed RTL      53e5589  global      +5.1     0.0      +11.6 SS  0          \-     \-          09_full3_gated.rst
 =========================== ======== =========== ======== ======== ========= ========== ====== =========== =======================
 
 From full-1 on, WNS, TNS and hold are sign-off's figures on the extracted
 layout in both modes, and DRC is the router's count at the end of detailed
 routing. The layout pictures are kyoga_dbf_placed.png (place-2) and
-kyoga_dbf_routed.png (full-2). Runs full-1 and full-2 use the RTL of c982380.
+kyoga_dbf_routed.png (full-3, routed). Runs full-1 and full-2 use the RTL
+of c982380. Run full-3 uses the RTL with the memory clock gates and the flow
+of 61e98f9; its figures are sign-off's on the routed database before the
+ECO stage. Run grt-4 took the frame-timed RTL through global routing with
+the same flow, and its figures are the flow's own at that stage. Runs 06 to
+08 are records of traces and bench work, not of layout runs.

@@ -1,0 +1,115 @@
+.. ----------------------------------------------------------------------------
+.. 09_full3_gated.rst
+.. Full run of the memory-gated RTL with the closure flow
+.. ----------------------------------------------------------------------------
+
+=================================================
+Run 09: full-3, memory clock gates and new flow
+=================================================
+
+Run full-3 took the RTL with the memory clock gates (commit 71f2a3f, before
+the frame-timed control) through the flow of commit 61e98f9 on 8 threads:
+hold for func and scan after the clock tree and global route, removal
+padding, divided-sink grouping, the memory gates beside their macros, and
+the grid with M7 to M9 straps every 5.4 um (run 07). Sign-off's slack,
+clock, electrical, power and IR checks ran on the routed database before
+the ECO stage (signoff run --only slack,clocks,electrical,power,ir -D
+stage=route). The ECO stage and the whole sign-off run of this layout were
+not finished in the session.
+
+Stages
+------
+
+The table gives the flow's own figures. Setup is the worst clk_core slack
+at SS, hold the worst slack after the stage's last hold session.
+
+=================== ========== ========== ================ ========== =========
+Stage               WNS (ps)   TNS (ps)   Hold (ps)        Overflow   DRC
+=================== ========== ========== ================ ========== =========
+placement           -66.9      -468.6     -12.3 FF         \-         \-
+clock tree          +6.2       0.0        +9.3 scan FF     \-         \-
+global route        +5.2       0.0        +8.6 scan FF     0          \-
+detailed route      \-         \-         \-               \-         0
+=================== ========== ========== ================ ========== =========
+
+The hold sessions after the clock tree added 1,166 cells for func at FF,
+386 for scan at SS and 465 for scan at FF, with 9 removal cells; after global
+route 77, 0 and 45, with 4 removal cells. Global routing used 19.4% of the
+capacity, M2 at 49.6%. Detailed routing took 79 minutes and ended with no
+violation after six iterations (971, 401, 3, 2, 2, 0).
+
+Sign-off on the routed database
+-------------------------------
+
+::
+
+    PASS  electrical   13 of 13 items passed
+    FAIL  slack        45 of 47 items passed
+          fail pending/hold/scan/*: nothing fails under the pending row
+          fail pending/removal/scan/*: nothing fails under the pending row
+    OPEN  clocks       17 of 19 items passed
+          fail slew/func/TT: 93.053 ps (at most 60), u_clocks.u_div4_flop/CLK;
+               1 of 7216 pins over
+    PASS  power        4 of 4 items passed
+    FAIL  ir           2 of 3 items passed
+          fail pending/drop/*: nothing fails under the pending row
+    figures: power_mw=50.235 period_ns=0.8889 setup_slack_ns=0.017877
+             hold_slack_ns=0.001896
+
+Slack fails only because three rows of the pending list no longer fail, and
+those rows are now removed. The one clock pin over 60 ps is the clk_div4
+divider flop on the clk_core port net, which the ECO stage's tap buffer
+mended in full-2; every divided-clock register pin meets the limit, against
+ten pins at 83.3 ps in full-2.
+
+The table compares full-3 with full-2. Slack is worst over both modes and
+all three corners.
+
+=============================== ===================== =====================
+Figure                          full-2 (after ECO)    full-3 (routed)
+=============================== ===================== =====================
+setup, func, SS                 +20.8 ps              +17.9 ps
+hold, worst                     -26.2 ps (scan FF)    +1.9 ps (FF)
+removal, scan, FF               -1.4 ps               +23.6 ps
+clock-pin edge, registers, TT   83.3 ps               under 60 ps
+power at TT (sign-off)          93.6 mW               50.2 mW
+register files, view power      49.6 mW               8.8 mW
+static drop VDD / VSS           5.52% / 4.01%         0.77% / 0.84%
+=============================== ===================== =====================
+
+The memory clock gates took the register files' view power from 49.6 to
+8.8 mW, and the drop fell with the power and with the grid of run 07.
+
+Own IR estimate
+---------------
+
+scripts/ir_estimate.tcl ran on the same database with sign-off's instance
+power. With each macro charged exactly the specified figure (12.4 mW of
+macros, 39.8 mW in all) it gives:
+
+::
+
+    VDD  PASS  0.689 % (at most 2.5),  4.82 mV at clkbuf_leaf_358_clk_core_regs
+    VSS  PASS  0.827 % (at most 2.5),  5.79 mV at clkbuf_6_16__f_clk_core_regs
+
+With the kit views' power plus the specified figure, as sign-off counts it
+(50.2 mW, 22.8 mW of macros), it gives VDD 0.770%, sign-off's figure.
+
+Frame-timed RTL through global route (grt-4)
+--------------------------------------------
+
+The frame-timed RTL (57,045 cells synthesized against 52,562, the new unit
+dbf_frame holding about 2,050 of the added cells) was taken through global
+routing with the same flow, on 4 cores beside full-3. Placement read
+clk_core -23.0 ps at SS on 16 endpoints, and global routing +5.1 ps with no
+overflow (20.7% of the capacity, M2 at 51.0%). The frame number's copy into
+the steering engine is the new clk_core to clk_div4 crossing; clk_div4
+setup was +165.3 ps at global route. It was not routed in detail.
+
+Not run
+-------
+
+The ECO stage's result, the clock report's insertion and skew on the
+extracted final layout, the gate-level runs, equivalence, crossings, DRC
+and LVS of this layout were not judged in the session. The setup margin
+is 2.9 ps below full-2's.

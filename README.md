@@ -6,13 +6,15 @@ frame at 70.3125 MS/s, delays each antenna by a true time delay for each
 aircraft (a 64-sample delay memory for the whole part and a cubic Farrow
 filter for the fraction), weights and sums the antennas, removes each
 aircraft's Doppler with its own NCO, and sends one 20-bit complex partial sum
-per aircraft and frame to the combiner. The block is implemented flat in
-ASAP7 at a 1.125 GHz core clock, with clk_div2 and clk_div4 made on the
-block, 15 SRAM macros and about 55,000 cells.
+per aircraft and frame to the combiner. A 32-bit frame number, loaded at a
+divider sync, lets every slice of a unit apply enables, NCO phases and
+steering in the same frame. The block is implemented flat in ASAP7 at a
+1.125 GHz core clock, with clk_div2 and clk_div4 made on the block, 15 SRAM
+macros behind clock gates of their own and about 57,000 cells.
 
 ![Routed layout](runs/kyoga_dbf_routed.png)
 
-The picture shows the routed block of run full-2: the steering engine and
+The picture shows the routed block of run full-3: the steering engine and
 its six macros in the west, the coefficient file, lane and derotator with
 the derotator's macro in the centre, the eight delay-memory macros, and the
 sub-filter bank in the east.
@@ -20,97 +22,99 @@ sub-filter bank in the east.
 ## Targets and results
 
 The table compares the specification's targets with the latest measured
-figures. Each figure names the run (runs/index.rst) and the commit of its
-flow and RTL. The block is not signed off: the whole sign-off run of full-1
-gave SIGNOFF FAIL, and on full-2 every failure that remains stands in
-signoff/pending.
+figures, and names the run (runs/index.rst) and the commits behind each.
+The block is not signed off. Run full-3 was built from the RTL with the
+memory clock gates (commit 71f2a3f) and the flow of commit 61e98f9, and was
+judged by sign-off's timing, clock, power and IR checks on its routed
+database before the ECO stage. The frame-timed control (commit 53e5589)
+came after that RTL, so its layout is judged only through global routing
+(run grt-4), and its function by sign-off's function checks.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock | 888.9 ps | setup +20.8 ps at SS, func mode, extracted | full-2, 7e91653 |
-| clk_div2, clk_div4 | 1777.8 ps, 3555.6 ps | setup met in every corner | full-2, 7e91653 |
-| Hold, both modes, SS to FF | 8 ps uncertainty | met in func mode; scan mode -26.2 ps at FF on one endpoint, removal -1.4 ps (listed) | full-2, 7e91653 |
-| Throughput | 16 core cycles per set of four sums | FIGURE frame_cycles 16 | sign-off bench, cecf3cf |
-| Latency | at most 52 core cycles | FIGURE latency_cycles 44, and 44 after each of four syncs | sign-off bench, cecf3cf |
-| Bench | every run passes | 9 of 9 runs, and the 7 extra runs | sign-off bench, cecf3cf |
-| Coverage | 90% of lines and branches | 100% and 100% | sign-off coverage, cecf3cf |
-| Mutants | 85% of all, 70% of control | 29 of 30 (96.7%), 20 of 20 | sign-off mutants, cecf3cf |
-| Gate-level simulation | every run passes | 7 of 9 runs; collisions and steering fail (listed) | full-2, 7e91653 |
-| Size | about 50,000 cells | 52,466 cells synthesized, 55,457 in the final layout | full-2, 7e91653 |
-| Outline | 4:1, 54% starting utilization | core 298.08 x 74.52 um, 55.7% final | full-2, 7e91653 |
-| Insertion delay at SS | clk_core 350 ps, divided 420 ps | clk_core 322.3 to 373.7 ps (listed), clk_div2 346.8 to 360.2 ps, clk_div4 339.5 to 385.1 ps | full-2, 7e91653 |
-| Crossing skew | at most 80 ps | at most 55.1 ps at SS and 50.1 ps at FF | full-2, 7e91653 |
-| Clock-pin edge at TT | at most 60 ps | 83.3 ps on 10 clk_div4 registers (listed) | full-2, 7e91653 |
+| Core clock | 888.9 ps | setup +17.9 ps at SS, func mode, extracted; +5.1 ps at global route with the frame-timed RTL | full-3 routed, 71f2a3f; grt-4, 53e5589 |
+| clk_div2, clk_div4 | 1777.8 ps, 3555.6 ps | setup met in every corner | full-3 routed, 71f2a3f |
+| Hold and removal, both modes, SS to FF | 8 ps uncertainty | hold +1.9 ps (FF), removal +23.6 ps (scan, FF) | full-3 routed, 71f2a3f |
+| Throughput | 16 core cycles per set of four sums | FIGURE frame_cycles 16 | sign-off bench, 1f593c1 |
+| Latency | at most 52 core cycles | FIGURE latency_cycles 44, and 44 after each of four syncs | sign-off bench, 1f593c1 |
+| Bench | every run passes, within 40 s | 12 of 12 runs, 37.3 s | sign-off bench, 1f593c1 |
+| Coherence of two slices | sums equal across slices | 7,041 pairs of valid sums equal bit for bit over six cases (own check) | make coherence, 04b4a8a |
+| Coverage | 90% of lines and branches | 100% and 100% | sign-off coverage, df45c20 |
+| Mutants, own bench alone | 26 of 30, 14 of 20 at a release | 29 of 30, 20 of 20 | sign-off mutants, 1f593c1 |
+| Gate-level simulation | every run passes | cause of the two failures traced to the bench and fixed (runs/06); not yet run on a netlist of the current RTL | full-2, trace |
+| Size | about 50,000 cells | 57,045 cells synthesized (frame-timed RTL), 52,562 for full-3 | grt-4, full-3 |
+| Outline | 4:1, 54% starting utilization | core 298.08 x 74.52 um frozen; 56.9% at the floorplan with the changes after freeze | grt-4, 53e5589 |
+| Insertion delay at SS | clk_core 350 ps, divided 420 ps | see runs/09 | full-3 routed, 71f2a3f |
+| Crossing skew | at most 80 ps | see runs/09 | full-3 routed, 71f2a3f |
+| Clock-pin edge at TT | at most 60 ps | every register pin met; divider flop clock pin 93.1 ps before the ECO's tap buffer | full-3 routed, 71f2a3f |
 | SLVT share | at most 25% of cells | 0.9% | full-2, 7e91653 |
-| Static IR drop | 2.5% per rail | 5.52% VDD, 4.01% VSS (listed) | full-2, 7e91653 |
-| Scan | 8 chains at 100 MHz | 8 chains of 900 and 901 flops, shift simulation passes | full-2, 7e91653 |
-| Four-state after reset | no unknown control output | FOURSTATE PASS, synthesized netlist | cecf3cf |
-| DRC, LVS | no error beyond a stock block's | router 0; sign-off drc and lvs pass | full-2, 7e91653 |
-| Power at TT | about 40 mW estimated | 93.6 mW, 65.9 mW of it macros (full-1) | full-2, 7e91653 |
-
-Runs full-1 and full-2 share the RTL of c982380; full-2 adds the ECO stage.
-Run full-1 was judged by a whole sign-off run, and full-2 by every group but
-the function checks, which were run on the frozen RTL of cecf3cf instead
-(runs/05_first_full_pass.rst).
+| Static IR drop | 2.5% per rail | 0.77% VDD, 0.84% VSS at 50.2 mW (sign-off); own estimate at the specified macro power below | full-3 routed, 71f2a3f |
+| Scan | 8 chains at 100 MHz | 8 chains of 1,005 and 1,006 flops traced | grt-4 placement, 53e5589 |
+| Four-state after reset | no unknown control output | FOURSTATE PASS on an earlier netlist of the frame-timed RTL | bbebfc7 |
+| Divided clocks and divider syncs | divided clocks rise with clk_core, constant latency | latency 44 after four in-phase and three out-of-phase syncs, phase outputs on their edges, crossing skew at most 55.1 ps at SS (netlist and STA of full-2; RTL of the frame-timed design) | full-2; 5c8cece |
+| DRC, LVS | no error beyond a stock block's | router 0 violations (full-3); sign-off drc and lvs passed on full-2 | full-3, full-2 |
+| Power at TT | about 40 mW estimated | 50.2 mW, register files 8.8 mW of view power (93.6 mW and 49.6 mW before the memory clock gates) | full-3 routed, 71f2a3f |
 
 ## Closed and open
 
 Closed:
 
-- Specification, interface and design review (doc/), the bit-exact model
-  and sub-filter design (model/), and the full RTL of every unit with the
-  project's own macro models.
-- RTL freeze at commit cecf3cf. Its bench passes all nine runs, and sign-off
-  gives 100% of lines and branches and 29 of 30 and 20 of 20 mutants caught
-  (runs/05_first_full_pass.rst). The outline, 298.08 x 74.52 um of core in a
-  300.24 x 76.68 um die, is frozen in the flow settings.
-- The flow to GDS with make: scan insertion (8 chains of 900 and 901 flops),
-  clock trees by the plan, global and detailed routing on M2 to M7, the ECO
-  stage, fill and stream-out. Detailed routing ends with no violation.
-- The whole sign-off run in both modes at SS, TT and FF (run full-1), and
-  sign-off on the layout after the ECO stage (run full-2). The own checks ran
-  on full-2: clock report, design statistics, scan shift simulation through
-  all 8 chains (SCAN SHIFT PASS), and the four-state simulation (FOURSTATE
-  PASS on the synthesized netlist of the frozen RTL). Each own check was seen to
-  fail on a broken input.
+- Specification, interface, integration notes and design review (doc/),
+  the bit-exact model and sub-filter design (model/), and the RTL of every
+  unit with the project's own macro models.
+- Changes after the RTL freeze (specification, Section 13): the frame-timed
+  control of the second review's case S1, with review rows R1 to R5, and
+  the memory clock gates from the IR report. The model checks pass (33 of
+  33), and sign-off's function checks pass on the RTL and bench.
+- The design's own bench holds every run (12, sign-off's most), including
+  the former extra bench's register-level and scan rules, frame_control,
+  and a check that catches the aircraft clock gate on an inverted clock
+  (runs/08_frame_control_bench.rst).
+- Gate-level failures of collisions and steering: traced to unset variables
+  of the bench's steering model, which sign-off's gate-level runs fill at
+  random; the model now starts from reset values (runs/06_gate_level_trace.rst).
+- Flow: hold for both modes after the clock tree and global route, removal
+  padding, divided-sink grouping, memory clock gates placed beside their
+  macros, and the grid with M7 to M9 straps every 5.4 um
+  (runs/07_closure_trials.rst). On full-3's routed database, sign-off's
+  slack, electrical, power and IR checks pass, and the scan-mode hold,
+  removal and IR rows of the last run are closed.
+- Hand-off views by make views, with Liberty arcs on the divided-clock
+  ports, and an own check that the views agree; the divider-sync check
+  (make divsync-sim) and the own IR estimate (make ir-estimate). Each own
+  check was seen to fail on a broken input.
 
-Open (signoff/pending):
+Open (signoff/pending and below):
 
-- Gate-level simulation: runs collisions and steering fail on both netlists
-  from every start. The cause is not yet traced; the RTL bench passes and
-  equivalence passes, so the start state of unreset steering registers and
-  macros is the first suspect.
-- Static IR drop 5.52% on VDD and 4.01% on VSS against 2.5%, with the
-  macros' Liberty power making up most of the load, well above the
-  specification's 40 mW estimate.
-- clk_core insertion 373.7 ps at SS against 350 ps, at the delay-memory
-  macros' clock pins (scripts/clock_report.tcl).
-- Scan-mode hold: one endpoint misses by 26.2 ps at FF, and the clk_core
-  reset synchronizer misses removal by 1.4 ps.
-- Clock-pin edge 83.3 ps at TT on 10 clk_div4 registers, against 60 ps.
-- The layout was built from the RTL of c982380. The RTL freeze commit
-  cecf3cf adds the derotator fix (specification, Section 4.2), so the next
-  full run rebuilds the layout from it; until then the layout figures
-  belong to the earlier RTL.
-- Mutant 14 (the aircraft 2 clock gate on an inverted clock) survives. It is
-  equivalent at the ports in zero-delay simulation, and a bench may not
-  probe inside the design. The design's own bench alone catches 80% of all
-  mutants, below the 85% that binds at a release, because the checks that
-  catch the other three are in the extra bench.
-- Second review case S1 (Doppler phase coherence across slices) is not
-  built; the specification says so.
+- No whole sign-off run of the current RTL: the layout of the frame-timed
+  RTL was taken through global routing only (run grt-4, setup +5.1 ps, no
+  overflow), and run full-3 (memory gates, no frame-timed control) was
+  judged on its routed database before the ECO stage. The next full run
+  builds the current RTL to GDS and runs the whole sign-off.
+- The setup margin on full-3's routed database, +17.9 ps, is below full-2's
+  +20.8 ps.
+- The two-slice coherence run stands as the project's own check, because
+  sign-off's bench takes the design once (pending row with reason 'tool:').
+- Gate-level runs of the current RTL's netlists, the clock report's
+  insertion and skew figures, and the views of the current RTL wait for the
+  next full run.
+- Mutant 14 of the current draw (a delay-memory read gate held open) only
+  spends power and is not seen at the ports; sign-off's proof did not settle
+  it.
 
 Known weaknesses, found by reading the reports and by the probes:
 
-- The stage timing tables of runs full-1 and full-2
-  (build/flow/reports/*_timing.txt) gave in their hold line the worst slack
-  of the first path group only. This is now fixed in the flow, so
-  the next run's tables give the worst of all groups.
-- The extra bench's clk_core-timed register transfer for scan mode repeats
-  the body of its clk_reg transfer task. It was left as it is, because a
-  merge could not be rebuilt and rerun before landing.
+- The mutant catch of the lane's enable_before record depends on where a
+  clk_core soft reset lands in the frame; a change of the bench's register
+  timing could lose it.
+- The bench runs take 37.3 s in sign-off's build against its 40 s budget.
 - The four-state simulation runs on the synthesized netlist, because Icarus
   cannot compile the sub-filter's RTL.
+- Icarus takes hours per corner to annotate the flat netlist with SDF, so
+  the divider-sync check shows event order in zero-delay runs and takes the
+  arrival times from STA.
+- A clock-to-output arc in the Liberty models holds only the late delay, so
+  hold at a neighbour is better checked flat (doc/integration.rst).
 - The derotator holds four 24 x 16 multipliers that work every other cycle
   (about 1,200 um2); two, used on alternate cycles, would halve that.
 
@@ -123,11 +127,14 @@ ASAP7 platform files are read in place.
 
 | Command | Does |
 |---|---|
-| `.ci/run` | the landing checks: model, sign-off's lock, design, bench, mutant and coverage checks, the flow through placement, the floorplan and scan checks with their failing cases, and sign-off's early run |
+| `.ci/run` | the landing checks: model, sign-off's lock, design, bench, mutant and coverage checks, the two-slice coherence check, the flow through placement, the floorplan and scan checks with their failing cases, and sign-off's early run |
 | `make place` | synthesis, floorplan, power grid and placement into build/flow |
-| `make gds` | the whole flow to build/flow/final.gds: clock tree, global and detailed routing, the ECO stage, fill and stream-out |
-| `make signoff` | the whole sign-off run on the GDS, then the project's own checks: clock report, design statistics, scan shift simulation and four-state simulation |
-| `make scan-shift-case`, `make design-stats-case` | the own checks on a broken copy, where they must fail |
+| `make gds` | the whole flow to build/flow/final.gds: clock tree with hold for both modes, global and detailed routing, the ECO stage, fill and stream-out |
+| `make signoff` | the whole sign-off run on the GDS, then the project's own checks: clock report, design statistics, scan shift simulation, four-state simulation, IR estimate at the specified macro power and divider-sync simulation |
+| `make views` | the hand-off views from the final database, and the check that they agree |
+| `make coherence` | two slices of the block in one testbench, kept in step through resets, strobes and register traffic |
+| `make eco-check` | hold and removal on the rerouted layout, a session per mode and corner |
+| `make scan-shift-case`, `make design-stats-case`, `make ir-estimate-case`, `make divsync-sim-case`, `make views-case`, `make check-outline-case` | the own checks on a broken input, where they must fail |
 | `make model-check` | the model's own checks |
 | `make image`, `make image-routed` | the placed and the routed layout pictures |
 | `tb/run_bench.sh` | the bench runs in Verilator |
