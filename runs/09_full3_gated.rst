@@ -80,6 +80,37 @@ static drop VDD / VSS           5.52% / 4.01%         0.77% / 0.84%
 The memory clock gates took the register files' view power from 49.6 to
 8.8 mW, and the drop fell with the power and with the grid of run 07.
 
+Clock report
+------------
+
+The project's clock report ran on the routed database with extracted
+parasitics, one corner a session. The memory gates brought every delay
+macro within 80 ps of its data registers, but the clock targets are missed:
+
+::
+
+    corner ss
+    clock         sinks     min_ps     max_ps    mean_ps    skew_ps  target_ps   result
+    clk_core       5804      323.9      370.0      344.3       46.1      350.0     FAIL
+    clk_div2         47      365.6      381.6      375.4       16.0      420.0     pass
+    clk_div4       1264      355.8      436.6      374.0       80.7      420.0     FAIL
+    clk_core   clk_div4         22         21.1        101.8       80.0     FAIL
+    clk_div4   clk_core       2416        -92.9          1.4       80.0     FAIL
+
+    corner ff
+    clk_core   clk_div4         22         11.9         81.5       80.0     FAIL
+    clk_div4   clk_core       2416        -88.1          1.4       80.0     FAIL
+
+The latest clk_div4 sinks are the west interface's registers
+(u_regs.sbus_wdata*, 436.6 ps), which now sit behind the new group buffers:
+each group buffer is fed from a net one level above its leaf, so the group
+adds a stage to the west branches, as the trial of run 07 showed at the
+clock tree (clk_div4 spread 80 to 96 ps). In full-2 the same crossings read
+at most 55.1 ps. The latest clk_core pin is the q2 register file's clock
+behind its gate (370.0 ps), with registers up to 362.4 ps. The next attempt
+feeds each group from the branch that arrives earliest, and balances the
+grouped branches against the rest of clk_div4 before timing repair.
+
 Own IR estimate
 ---------------
 
@@ -109,7 +140,7 @@ setup was +165.3 ps at global route. It was not routed in detail.
 Not run
 -------
 
-The ECO stage's result, the clock report's insertion and skew on the
-extracted final layout, the gate-level runs, equivalence, crossings, DRC
+The ECO stage's result, the clock report on the final layout, the
+gate-level runs, equivalence, crossings, DRC
 and LVS of this layout were not judged in the session. The setup margin
 is 2.9 ps below full-2's.

@@ -44,8 +44,8 @@ came after that RTL, so its layout is judged only through global routing
 | Gate-level simulation | every run passes | cause of the two failures traced to the bench and fixed (runs/06); not yet run on a netlist of the current RTL | full-2, trace |
 | Size | about 50,000 cells | 57,045 cells synthesized (frame-timed RTL), 52,562 for full-3 | grt-4, full-3 |
 | Outline | 4:1, 54% starting utilization | core 298.08 x 74.52 um frozen; 56.9% at the floorplan with the changes after freeze | grt-4, 53e5589 |
-| Insertion delay at SS | clk_core 350 ps, divided 420 ps | see runs/09 | full-3 routed, 71f2a3f |
-| Crossing skew | at most 80 ps | see runs/09 | full-3 routed, 71f2a3f |
+| Insertion delay at SS | clk_core 350 ps, divided 420 ps | clk_core 323.9 to 370.0 ps, clk_div2 365.6 to 381.6 ps, clk_div4 355.8 to 436.6 ps (listed) | full-3 routed, 71f2a3f |
+| Crossing skew | at most 80 ps | clk_core and clk_div2 within 42.1 ps; clk_core and clk_div4 up to 101.8 ps at SS and 88.1 ps at FF (listed) | full-3 routed, 71f2a3f |
 | Clock-pin edge at TT | at most 60 ps | every register pin met; divider flop clock pin 93.1 ps before the ECO's tap buffer | full-3 routed, 71f2a3f |
 | SLVT share | at most 25% of cells | 0.9% | full-2, 7e91653 |
 | Static IR drop | 2.5% per rail | 0.77% VDD, 0.84% VSS at 50.2 mW (sign-off); own estimate at the specified macro power below | full-3 routed, 71f2a3f |
@@ -93,6 +93,11 @@ Open (signoff/pending and below):
   builds the current RTL to GDS and runs the whole sign-off.
 - The setup margin on full-3's routed database, +17.9 ps, is below full-2's
   +20.8 ps.
+- Clock insertion and crossing skew (own clock report): clk_core 370.0 ps
+  and clk_div4 436.6 ps at SS against 350 and 420 ps, and clk_core to
+  clk_div4 skew up to 101.8 ps at SS and 88.1 ps at FF against 80 ps. The
+  divided-sink groups that mended the clock-pin edges put a stage into the
+  west branches of clk_div4 (runs/09_full3_gated.rst).
 - The two-slice coherence run stands as the project's own check, because
   sign-off's bench takes the design once (pending row with reason 'tool:').
 - Gate-level runs of the current RTL's netlists, the clock report's
