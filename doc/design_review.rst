@@ -192,8 +192,9 @@ The table lists the cases of the second review and their state in the plan.
        div_sync pulse, and activations, NCO captures, steering updates and
        waypoints at programmed frame numbers, with late flags and documented
        rejoin procedures (specification, Sections 4.5, 4.6, 6 and 7).
-     - bench test=coherence (two instances, all six cases),
-       test=frame_control
+     - coherence check (make coherence: two instances, all six cases; a
+       project check, because sign-off's bench takes the design once),
+       bench test=frame_control
    * - S2
      - After a reset or error the first valid sums read memory words that
        were never written or hold old samples.
@@ -248,7 +249,7 @@ freeze (frame-timed control and the memory clock gates).
        and the armed load set. Timed actions and NCO advances follow the
        number, frame_slip flags a slot counter that differs from it, and
        the good-frame count is held at zero during a slip.
-     - bench test=coherence (spurious strobe on one slice); valid sums
+     - coherence check (spurious strobe on one slice); valid sums
        equal bit for bit and counted on both slices
    * - R2
      - Polling one slice's steering registers at its update start delayed
@@ -259,7 +260,7 @@ freeze (frame-timed control and the memory clock gates).
        exception. Steering accesses are not taken from the due edge
        16N + 4 until the update ends, and each aircraft's words land at
        fixed edges.
-     - bench test=coherence (register polling on one slice during updates)
+     - coherence check (register polling on one slice during updates)
    * - R3
      - A k = 0 waypoint alone does not rejoin a slice after a clk_div4 soft
        reset. The slice runs at f = 0 until the waypoint acts, and a slew
@@ -269,7 +270,7 @@ freeze (frame-timed control and the memory clock gates).
        waypoint sets direction and Doppler in the update that takes it, and
        the phase is restored by an activation with a start phase
        extrapolated from a captured phase.
-     - bench test=coherence (clk_div4 soft reset, late waypoint)
+     - coherence check (clk_div4 soft reset, late waypoint)
    * - R4
      - After a clk_core soft reset the aircraft never came back, because an
        enable for a passed frame never acted again, and a test that
@@ -279,7 +280,7 @@ freeze (frame-timed control and the memory clock gates).
      - A soft reset of clk_core or clk_div4 disables every aircraft until a
        later activation with enable, frame and start phase. The tests count
        the valid sums of each slice.
-     - bench test=coherence (clk_core soft reset, enable written in another
+     - coherence check (clk_core soft reset, enable written in another
        cycle of the same frame); test=frame_control (late flag, number
        wrap, arm during a reset, activation and capture timing)
    * - R5
