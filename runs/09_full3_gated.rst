@@ -111,6 +111,36 @@ behind its gate (370.0 ps), with registers up to 362.4 ps. The next attempt
 feeds each group from the branch that arrives earliest, and balances the
 grouped branches against the rest of clk_div4 before timing repair.
 
+Second attempt at the divided trees
+-----------------------------------
+
+The late west branch was traced at the clock tree on the frame-timed RTL's
+placement (grt-4). Six late registers sat on a net below a leaf net, so the
+depth rule hung their two group buffers on the leaf net
+clknet_4_11__leaf_clk_div4_regs, whose driver stood 100 um east of them:
+388.7 ps at the driver, 416.4 ps at the group buffer's input and 453.5 ps
+at its output, where the other groups read 401 to 418 ps. Each group buffer
+is now fed, once the divided trees are tapped, from the net feeding a leaf
+buffer of its branch whose arrival at the group, with the wire to it, is
+earliest (commit 3b54972). The table gives the clock-tree figures at SS on
+placement estimates, which read about 40 ps above the routed ones.
+
+================================= =================== ===================
+Figure                            before              after
+================================= =================== ===================
+clk_div4 insertion, SS            379.5-454.3 ps      379.5-423.7 ps
+clk_div4 insertion, FF            228.1-296.4 ps      228.1-269.3 ps
+clk_core to clk_div4 skew, SS     -10.1 to 86.9 ps    5.4 to 56.6 ps
+clk_core to clk_div4 skew, FF     -13.7 to 64.7 ps    -6.3 to 37.4 ps
+worst clk_div4 pin edge, TT       26.6 ps             26.2 ps
+setup at SS, clk_core             +3.5 ps             +3.5 ps
+================================= =================== ===================
+
+clk_core itself (407.3 ps on these estimates at u_regs.cbus_wdata[20] and
+core_rdata_hold*, 370.0 ps routed on full-3) and the derotator table's skew
+to its input registers (86.8 ps at SS) were not changed by this attempt and
+stay open. The attempt was judged at the clock tree only, not routed.
+
 Own IR estimate
 ---------------
 
