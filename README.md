@@ -97,7 +97,11 @@ Open (signoff/pending and below):
   and clk_div4 436.6 ps at SS against 350 and 420 ps, and clk_core to
   clk_div4 skew up to 101.8 ps at SS and 88.1 ps at FF against 80 ps. The
   divided-sink groups that mended the clock-pin edges put a stage into the
-  west branches of clk_div4 (runs/09_full3_gated.rst).
+  west branches of clk_div4 (runs/09_full3_gated.rst). A second attempt,
+  which feeds each group from the branch that arrives earliest, brought
+  clk_div4 to 423.7 ps and that skew to 56.6 ps at the clock tree on
+  placement estimates (commit 3b54972), not yet routed; clk_core was not
+  changed by it.
 - The two-slice coherence run stands as the project's own check, because
   sign-off's bench takes the design once (pending row with reason 'tool:').
 - Gate-level runs of the current RTL's netlists, the clock report's
