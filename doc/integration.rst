@@ -165,7 +165,7 @@ mode flat, from the netlist, the SPEF and the scan constraints.
 The func and scan constraints are the block's own, in ps and fF. The chip
 must replace three block-level assumptions. The inputs are driven by a
 BUFx4 and the outputs carry 6 fF. The budgets are taken from the mean clock
-arrival at the port registers, through the helper at_mean_arrival, which
+arrival at the port registers, through the procedure at_mean_arrival, which
 the block's sign-off environment provides. clk_div2 and clk_div4 are
 defined on the output pins of the bypass muxes inside the block
 (u_clocks.u_div2_mux.u_cell/Y, u_clocks.u_div4_mux.u_cell/Y), which exist
