@@ -124,6 +124,10 @@ Known weaknesses, found by reading the reports and by the probes:
   arrival times from STA.
 - A clock-to-output arc in the Liberty models holds only the late delay, so
   hold at a neighbour is better checked flat (doc/integration.rst).
+- flow/clock_plan.tcl walks the divided trees breadth first twice, once
+  for the SLVT swap and once for the sink grouping; one shared walk would
+  serve both, and was not written because the change could not be run
+  through the clock tree again before landing.
 - The derotator holds four 24 x 16 multipliers that work every other cycle
   (about 1,200 um2); two, used on alternate cycles, would halve that.
 
