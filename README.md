@@ -49,7 +49,7 @@ came after that RTL, so its layout is judged only through global routing
 | Clock-pin edge at TT | at most 60 ps | every register pin met; divider flop clock pin 93.1 ps before the ECO's tap buffer | full-3 routed, 71f2a3f |
 | SLVT share | at most 25% of cells | 0.9% | full-2, 7e91653 |
 | Static IR drop | 2.5% per rail | 0.77% VDD, 0.84% VSS at 50.2 mW (sign-off); own estimate at the specified macro power below | full-3 routed, 71f2a3f |
-| Scan | 8 chains at 100 MHz | 8 chains of 1,005 and 1,006 flops traced | grt-4 placement, 53e5589 |
+| Scan | 8 chains at 100 MHz | 8 chains of 1,005 and 1,006 flops traced on the placed current RTL; shift simulation passed on full-2 | landing check, d5899a2; full-2 |
 | Four-state after reset | no unknown control output | FOURSTATE PASS on an earlier netlist of the frame-timed RTL | bbebfc7 |
 | Divided clocks and divider syncs | divided clocks rise with clk_core, constant latency | latency 44 after four in-phase and three out-of-phase syncs, phase outputs on their edges, crossing skew at most 55.1 ps at SS (netlist and STA of full-2; RTL of the frame-timed design) | full-2; 5c8cece |
 | DRC, LVS | no error beyond a stock block's | router 0 violations (full-3); sign-off drc and lvs passed on full-2 | full-3, full-2 |
