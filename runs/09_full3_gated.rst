@@ -38,6 +38,13 @@ route 77, 0 and 45, with 4 removal cells. Global routing used 19.4% of the
 capacity, M2 at 49.6%. Detailed routing took 79 minutes and ended with no
 violation after six iterations (971, 401, 3, 2, 2, 0).
 
+The ECO stage then put the SLVT tap buffer in front of the divided taps on
+the clk_core port net (the divider flop's clock pin read 93.1 ps at TT
+before it), added 97 hold cells for func at FF and 6 for scan at FF (none
+at SS, where hold read +15.9 ps in both modes on the extracted wires), and
+routed the block again from its guides, with no violation after six
+iterations.
+
 Sign-off on the routed database
 -------------------------------
 
