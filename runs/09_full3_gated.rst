@@ -14,8 +14,8 @@ padding, divided-sink grouping, the memory gates beside their macros, and
 the grid with M7 to M9 straps every 5.4 um (run 07). Sign-off's slack,
 clock, electrical, power and IR checks ran on the routed database before
 the ECO stage (signoff run --only slack,clocks,electrical,power,ir -D
-stage=route). The ECO stage and the whole sign-off run of this layout were
-not finished in the session.
+stage=route). Slack and clocks ran again on the final database after the ECO stage; the
+whole sign-off run of this layout was not made.
 
 Stages
 ------
@@ -148,6 +148,27 @@ core_rdata_hold*, 370.0 ps routed on full-3) and the derotator table's skew
 to its input registers (86.8 ps at SS) were not changed by this attempt and
 stay open. The attempt was judged at the clock tree only, not routed.
 
+Sign-off on the final database
+------------------------------
+
+After the ECO stage, sign-off's slack and clock checks ran on the final
+database (signoff run --only slack,clocks -D stage=final):
+
+::
+
+    FAIL  slack        45 of 47 items passed
+          fail pending/hold/scan/*: nothing fails under the pending row
+          fail pending/removal/scan/*: nothing fails under the pending row
+    FAIL  clocks       19 of 20 items passed
+          fail pending/slew/*: nothing fails under the pending row
+    figures: period_ns=0.8889 setup_slack_ns=0.019191 hold_slack_ns=0.009108
+
+Every failure is a pending row that no longer fails, and those rows are
+removed. Setup is +19.2 ps at SS in func mode, hold +9.1 ps at FF in both
+modes, removal +25.7 ps at FF in scan mode, and every clock pin meets the
+60 ps edge at TT. The other groups (function, logic, layout, decks, power
+and IR) were not run on the final database.
+
 Own IR estimate
 ---------------
 
@@ -177,7 +198,6 @@ setup was +165.3 ps at global route. It was not routed in detail.
 Not run
 -------
 
-The ECO stage's result, the clock report on the final layout, the
-gate-level runs, equivalence, crossings, DRC
+The clock report on the final layout, the gate-level runs, equivalence, crossings, DRC
 and LVS of this layout were not judged in the session. The setup margin
 is 2.9 ps below full-2's.

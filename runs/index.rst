@@ -24,6 +24,7 @@ cts-1 to cts-4              e29c00e  clock tree  \-       \-       \-        not
 full-1                      18f1f28  GDS         +21.9    0.0      -142.9 SS 0          0      7981        05_first_full_pass.rst
 full-2, ECO                 7e91653  GDS         +20.8    0.0      -26.2 FF  0          0      8043        05_first_full_pass.rst
 full-3, routed              71f2a3f  route       +17.9    0.0      +1.9 FF   0          0      \-          09_full3_gated.rst
+full-3, ECO                 71f2a3f  GDS         +19.2    0.0      +9.1 FF   0          0      \-          09_full3_gated.rst
 grt-4, frame-timed RTL      53e5589  global      +5.1     0.0      +11.6 SS  0          \-     \-          09_full3_gated.rst
 =========================== ======== =========== ======== ======== ========= ========== ====== =========== =======================
 

@@ -24,17 +24,17 @@ sub-filter bank in the east.
 The table compares the specification's targets with the latest measured
 figures, and names the run (runs/index.rst) and the commits behind each.
 The block is not signed off. Run full-3 was built from the RTL with the
-memory clock gates (commit 71f2a3f) and the flow of commit 61e98f9, and was
-judged by sign-off's timing, clock, power and IR checks on its routed
-database before the ECO stage. The frame-timed control (commit 53e5589)
+memory clock gates (commit 71f2a3f) and the flow of commit 61e98f9. Sign-off's
+slack and clock checks judged its final database, and its electrical,
+power and IR checks the routed database before the ECO stage. The frame-timed control (commit 53e5589)
 came after that RTL, so its layout is judged only through global routing
 (run grt-4), and its function by sign-off's function checks.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock | 888.9 ps | setup +17.9 ps at SS, func mode, extracted; +5.1 ps at global route with the frame-timed RTL | full-3 routed, 71f2a3f; grt-4, 53e5589 |
-| clk_div2, clk_div4 | 1777.8 ps, 3555.6 ps | setup met in every corner | full-3 routed, 71f2a3f |
-| Hold and removal, both modes, SS to FF | 8 ps uncertainty | hold +1.9 ps (FF), removal +23.6 ps (scan, FF) | full-3 routed, 71f2a3f |
+| Core clock | 888.9 ps | setup +19.2 ps at SS, func mode, extracted; +5.1 ps at global route with the frame-timed RTL | full-3 final, 71f2a3f; grt-4, 53e5589 |
+| clk_div2, clk_div4 | 1777.8 ps, 3555.6 ps | setup met in every corner | full-3 final, 71f2a3f |
+| Hold and removal, both modes, SS to FF | 8 ps uncertainty | hold +9.1 ps (FF), removal +25.7 ps (scan, FF) | full-3 final, 71f2a3f |
 | Throughput | 16 core cycles per set of four sums | FIGURE frame_cycles 16 | sign-off bench, 1f593c1 |
 | Latency | at most 52 core cycles | FIGURE latency_cycles 44, and 44 after each of four syncs | sign-off bench, 1f593c1 |
 | Bench | every run passes, within 40 s | 12 of 12 runs, 37.3 s | sign-off bench, 1f593c1 |
@@ -46,7 +46,7 @@ came after that RTL, so its layout is judged only through global routing
 | Outline | 4:1, 54% starting utilization | core 298.08 x 74.52 um frozen; 56.9% at the floorplan with the changes after freeze | grt-4, 53e5589 |
 | Insertion delay at SS | clk_core 350 ps, divided 420 ps | clk_core 323.9 to 370.0 ps, clk_div2 365.6 to 381.6 ps, clk_div4 355.8 to 436.6 ps (listed) | full-3 routed, 71f2a3f |
 | Crossing skew | at most 80 ps | clk_core and clk_div2 within 42.1 ps; clk_core and clk_div4 up to 101.8 ps at SS and 88.1 ps at FF (listed) | full-3 routed, 71f2a3f |
-| Clock-pin edge at TT | at most 60 ps | every register pin met; divider flop clock pin 93.1 ps before the ECO's tap buffer | full-3 routed, 71f2a3f |
+| Clock-pin edge at TT | at most 60 ps | every clock pin met (sign-off clocks) | full-3 final, 71f2a3f |
 | SLVT share | at most 25% of cells | 0.9% | full-2, 7e91653 |
 | Static IR drop | 2.5% per rail | 0.77% VDD, 0.84% VSS at 50.2 mW (sign-off); own estimate at the specified macro power below | full-3 routed, 71f2a3f |
 | Scan | 8 chains at 100 MHz | 8 chains of 1,005 and 1,006 flops traced on the placed current RTL; shift simulation passed on full-2 | landing check, d5899a2; full-2 |
@@ -76,9 +76,10 @@ Closed:
 - Flow: hold for both modes after the clock tree and global route, removal
   padding, divided-sink grouping, memory clock gates placed beside their
   macros, and the grid with M7 to M9 straps every 5.4 um
-  (runs/07_closure_trials.rst). On full-3's routed database, sign-off's
-  slack, electrical, power and IR checks pass, and the scan-mode hold,
-  removal and IR rows of the last run are closed.
+  (runs/07_closure_trials.rst). On full-3, sign-off's slack and clock
+  checks pass on the final database and its electrical, power and IR checks
+  on the routed one, so the scan-mode hold, removal, clock-pin edge and IR
+  rows of the last run are closed.
 - Hand-off views by make views, with Liberty arcs on the divided-clock
   ports, and an own check that the views agree; the divider-sync check
   (make divsync-sim) and the own IR estimate (make ir-estimate). Each own
@@ -91,8 +92,8 @@ Open (signoff/pending and below):
   overflow), and run full-3 (memory gates, no frame-timed control) was
   judged on its routed database before the ECO stage. The next full run
   builds the current RTL to GDS and runs the whole sign-off.
-- The setup margin on full-3's routed database, +17.9 ps, is below full-2's
-  +20.8 ps.
+- The setup margin of full-3, +19.2 ps after the ECO stage, is below
+  full-2's +20.8 ps.
 - Clock insertion and crossing skew (own clock report): clk_core 370.0 ps
   and clk_div4 436.6 ps at SS against 350 and 420 ps, and clk_core to
   clk_div4 skew up to 101.8 ps at SS and 88.1 ps at FF against 80 ps. The
