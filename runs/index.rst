@@ -31,7 +31,7 @@ grt-4, frame-timed RTL      53e5589  global      +5.1     0.0      +11.6 SS  0  
 From full-1 on, WNS, TNS and hold are sign-off's figures on the extracted
 layout in both modes, and DRC is the router's count at the end of detailed
 routing. The layout pictures are kyoga_dbf_placed.png (place-2) and
-kyoga_dbf_routed.png (full-3, routed). Runs full-1 and full-2 use the RTL
+kyoga_dbf_routed.png (full-3, final). Runs full-1 and full-2 use the RTL
 of c982380. Run full-3 uses the RTL with the memory clock gates and the flow
 of 61e98f9; its figures are sign-off's on the routed database before the
 ECO stage. Run grt-4 took the frame-timed RTL through global routing with

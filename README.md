@@ -14,7 +14,7 @@ macros behind clock gates of their own and about 57,000 cells.
 
 ![Routed layout](runs/kyoga_dbf_routed.png)
 
-The picture shows the routed block of run full-3: the steering engine and
+The picture shows the final layout of run full-3: the steering engine and
 its six macros in the west, the coefficient file, lane and derotator with
 the derotator's macro in the centre, the eight delay-memory macros, and the
 sub-filter bank in the east.
