@@ -129,6 +129,10 @@ Known weaknesses, found by reading the reports and by the probes:
   for the SLVT swap and once for the sink grouping; one shared walk would
   serve both, and was not written because the change could not be run
   through the clock tree again before landing.
+- tb/run_coherence.sh repeats run_bench.sh's RTL list and Verilator
+  build, and the divider-sync testbench checks the clk_div2 and clk_div4
+  periods with two copies of the same lines; both work and were left as
+  they are at landing.
 - The derotator holds four 24 x 16 multipliers that work every other cycle
   (about 1,200 um2); two, used on alternate cycles, would halve that.
 
