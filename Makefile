@@ -129,7 +129,7 @@ $(STAMPS)/route: FORCE
 	$(call stamp,flow/route.tcl flow/common.tcl,$(OPENROAD) -version; $(call settings,Design and kit|Placement|Routing))
 
 $(STAMPS)/eco: FORCE
-	$(call stamp,flow/eco_clock.tcl flow/eco.tcl flow/clock_plan.tcl flow/extract.tcl flow/common.tcl constraints/$(DESIGN).func.sdc constraints/$(DESIGN).scan.sdc,$(OPENROAD) -version; $(call settings,Design and kit|Placement|Routing|ECO))
+	$(call stamp,flow/eco_clock.tcl flow/eco_clock_vt.tcl flow/eco.tcl flow/clock_plan.tcl flow/extract.tcl flow/common.tcl constraints/$(DESIGN).func.sdc constraints/$(DESIGN).scan.sdc,$(OPENROAD) -version; $(call settings,Design and kit|Placement|Routing|ECO))
 
 $(STAMPS)/eco_route: FORCE
 	$(call stamp,flow/eco_route.tcl flow/common.tcl,$(OPENROAD) -version; $(call settings,Design and kit|Routing))
@@ -159,16 +159,19 @@ $(FLOW_DIR)/grt.odb: $(STAMPS)/grt $(FLOW_DIR)/cts.odb
 $(FLOW_DIR)/route.odb: $(STAMPS)/route $(FLOW_DIR)/grt.odb
 	$(OPENROAD_RUN) -log $(FLOW_DIR)/logs/route.log flow/route.tcl
 
-# Clock edges at TT, then hold on extracted wires for each mode at SS and
-# then at FF, each in a session of its own, then one detailed routing of the
-# changed nets
+# Clock edges at TT, late clock branches to SLVT at SS, then hold on
+# extracted wires for each mode at SS and then at FF, each in a session of
+# its own, then one detailed routing of the changed nets
 ECO_RUN = $(OPENROAD_RUN) -log $(FLOW_DIR)/logs/$(notdir $(basename $@)).log flow/eco.tcl
 
 $(FLOW_DIR)/eco_clock.odb: $(STAMPS)/eco $(FLOW_DIR)/route.odb
 	$(OPENROAD_RUN) -log $(FLOW_DIR)/logs/eco_clock.log flow/eco_clock.tcl
 
-$(FLOW_DIR)/eco_func_slow.odb: $(FLOW_DIR)/eco_clock.odb
-	ECO_MODE=func ECO_CORNER=ss ECO_FROM=eco_clock ECO_TO=eco_func_slow $(ECO_RUN)
+$(FLOW_DIR)/eco_clock_vt.odb: $(FLOW_DIR)/eco_clock.odb
+	$(OPENROAD_RUN) -log $(FLOW_DIR)/logs/eco_clock_vt.log flow/eco_clock_vt.tcl
+
+$(FLOW_DIR)/eco_func_slow.odb: $(FLOW_DIR)/eco_clock_vt.odb
+	ECO_MODE=func ECO_CORNER=ss ECO_FROM=eco_clock_vt ECO_TO=eco_func_slow $(ECO_RUN)
 
 $(FLOW_DIR)/eco_func_fast.odb: $(FLOW_DIR)/eco_func_slow.odb
 	ECO_MODE=func ECO_CORNER=ff ECO_FROM=eco_func_slow ECO_TO=eco_func_fast $(ECO_RUN)
