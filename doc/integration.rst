@@ -149,10 +149,11 @@ carry no derate, uncertainty or budget, and the chip adds its own. The chip
 must time with propagated clocks, because with ideal clocks the timer
 subtracts the model's clock-tree delay from every arc.
 
-A clock-to-output arc holds only the late delay. The early delay at the
-port is up to 197 ps shorter at SS and 114 ps at FF on cmb_valid, and about
-18 ps shorter on the data bits, so hold at a neighbour is better checked
-flat, from the netlist and SPEF.
+A clock-to-output arc holds only the late delay. On the extracted layout of
+run full-4, with the block's 5% derates, the early arrival at the port is
+up to 259 ps ahead of the late one at SS and 136 ps at FF on cmb_valid, and
+about 70 ps and 36 ps on the data bits, so hold at a neighbour is better
+checked flat, from the netlist and SPEF.
 
 The models are written for func mode only. In scan mode every register
 shifts on clk_core at 100 MHz, the dividers and reset synchronizers are
@@ -187,6 +188,12 @@ bumps of each rail are 50 um apart. Rows 0 and 2 span the die, and row 1
 holds only the sites over the delay memory. Each bump has a 16 um square pad
 and feeds every M9 strap of its rail under the pad. signoff/kyoga_dbf.power.toml
 lists the feed points that follow from this model.
+
+On the sign-off workload at TT the block draws 53.3 mW, counting the kit
+views' macro power and the specified macro power together, and 42.8 mW
+with each macro at exactly the specified power (12.4 mW of macros). With
+this bump model the static drop is 0.83% on VDD and 0.85% on VSS at the
+first figure, and 0.81% on each rail at the second (run full-4).
 
 6. Hand-off views
 =================
@@ -240,7 +247,8 @@ West    clk_core, clk_reg, rst_n, div_sync, reg_*, scan_*
 8. Known limits
 ===============
 
-The block is not signed off. The open items, each with its figure and
-cause, are listed in the README and in signoff/pending. The fakeram macros
+The whole sign-off run passed on the layout of run full-4. The items still
+open, each with its figure and cause, are listed in the README and in
+signoff/pending. The fakeram macros
 have typical views only, so their timing and power are estimates, and their
 layouts are empty.

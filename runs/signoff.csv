@@ -5,16 +5,16 @@ kyoga_dbf,bench_sync1_latency_cycles,44
 kyoga_dbf,bench_sync2_latency_cycles,44
 kyoga_dbf,bench_sync3_latency_cycles,44
 kyoga_dbf,bench_sync4_latency_cycles,44
-kyoga_dbf,cell_area_um2,8042.46
+kyoga_dbf,cell_area_um2,8694.65
 kyoga_dbf,core_area_um2,22212.9
 kyoga_dbf,die_area_um2,23022.4
 kyoga_dbf,excepted_endpoints,360
 kyoga_dbf,exceptions,17
-kyoga_dbf,hold_slack_ns,-0.02624
+kyoga_dbf,hold_slack_ns,0.007266
 kyoga_dbf,max_delays_ns,14.4445
 kyoga_dbf,period_ns,0.8889
-kyoga_dbf,power_mw,93.6328
-kyoga_dbf,setup_slack_ns,0.020826
-kyoga_dbf,synth_cells,52466
-kyoga_dbf,timed_endpoints,38115
-kyoga_dbf,wire_length_um,308246
+kyoga_dbf,power_mw,53.2595
+kyoga_dbf,setup_slack_ns,0.016188
+kyoga_dbf,synth_cells,57030
+kyoga_dbf,timed_endpoints,42371
+kyoga_dbf,wire_length_um,324108

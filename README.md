@@ -14,46 +14,44 @@ macros behind clock gates of their own and about 57,000 cells.
 
 ![Routed layout](runs/kyoga_dbf_routed.png)
 
-The picture shows the final layout of run full-3: the steering engine and
+The picture shows the final layout of run full-4: the steering engine and
 its six macros in the west, the coefficient file, lane and derotator with
 the derotator's macro in the centre, the eight delay-memory macros, and the
 sub-filter bank in the east.
 
 ## Targets and results
 
-The table compares the specification's targets with the latest measured
-figures, and names the run (runs/index.rst) and the commits behind each.
-The block is not signed off. Run full-3 was built from the RTL with the
-memory clock gates (commit 71f2a3f) and the flow of commit 61e98f9. Sign-off's
-slack and clock checks judged its final database, and its electrical,
-power and IR checks the routed database before the ECO stage. The frame-timed control (commit 53e5589)
-came after that RTL, so its layout is judged only through global routing
-(run grt-4), and its function by sign-off's function checks.
+The table compares the specification's targets with the figures of run
+full-4 (runs/10_full4_signoff.rst): the frame-timed RTL built from an empty
+build folder by make gds with the flow of commit c7c91fb, and judged by
+make signoff on commit 234fa78. That run passed every check but the record
+of figures, which still held an older layout's. A second whole run on the
+same database wrote the record again from this layout and gave SIGNOFF
+PASS, and every own check of make signoff passed.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock | 888.9 ps | setup +19.2 ps at SS, func mode, extracted; +5.1 ps at global route with the frame-timed RTL | full-3 final, 71f2a3f; grt-4, 53e5589 |
-| clk_div2, clk_div4 | 1777.8 ps, 3555.6 ps | setup met in every corner | full-3 final, 71f2a3f |
-| Hold and removal, both modes, SS to FF | 8 ps uncertainty | hold +9.1 ps (FF), removal +25.7 ps (scan, FF) | full-3 final, 71f2a3f |
-| Throughput | 16 core cycles per set of four sums | FIGURE frame_cycles 16 | sign-off bench, 1f593c1 |
-| Latency | at most 52 core cycles | FIGURE latency_cycles 44, and 44 after each of four syncs | sign-off bench, 1f593c1 |
-| Bench | every run passes, within 40 s | 12 of 12 runs, 37.3 s | sign-off bench, 1f593c1 |
+| Core clock | 888.9 ps | setup +16.2 ps at SS, func mode, extracted | full-4, 234fa78 |
+| clk_div2, clk_div4 | 1777.8 ps, 3555.6 ps | setup met in every corner and mode | full-4, 234fa78 |
+| Hold and removal, both modes, SS to FF | 8 ps uncertainty | hold +7.3 ps (FF), removal +18.3 ps (scan, SS) | full-4, 234fa78 |
+| Throughput | 16 core cycles per set of four sums | FIGURE frame_cycles 16 | full-4 sign-off bench, 234fa78 |
+| Latency | at most 52 core cycles | FIGURE latency_cycles 44, and 44 after each of four syncs | full-4 sign-off bench, 234fa78 |
+| Bench | every run passes | 12 of 12 runs, and 24 of 24 gate-level runs on the synthesized and final netlists from every start | full-4, 234fa78 |
 | Coherence of two slices | sums equal across slices | 7,041 pairs of valid sums equal bit for bit over six cases (own check) | make coherence, 04b4a8a |
-| Coverage | 90% of lines and branches | 100% and 100% | sign-off coverage, df45c20 |
-| Mutants, own bench alone | 26 of 30, 14 of 20 at a release | 29 of 30, 20 of 20 | sign-off mutants, 1f593c1 |
-| Gate-level simulation | every run passes | cause of the two failures traced to the bench and fixed (runs/06); not yet run on a netlist of the current RTL | full-2, trace |
-| Size | about 50,000 cells | 57,045 cells synthesized (frame-timed RTL), 52,562 for full-3 | grt-4, full-3 |
-| Outline | 4:1, 54% starting utilization | core 298.08 x 74.52 um frozen; 56.9% at the floorplan with the changes after freeze | grt-4, 53e5589 |
-| Insertion delay at SS | clk_core 350 ps, divided 420 ps | clk_core 323.9 to 370.0 ps, clk_div2 365.6 to 381.6 ps, clk_div4 355.8 to 436.6 ps (listed) | full-3 routed, 71f2a3f |
-| Crossing skew | at most 80 ps | clk_core and clk_div2 within 42.1 ps; clk_core and clk_div4 up to 101.8 ps at SS and 88.1 ps at FF (listed) | full-3 routed, 71f2a3f |
-| Clock-pin edge at TT | at most 60 ps | every clock pin met (sign-off clocks) | full-3 final, 71f2a3f |
-| SLVT share | at most 25% of cells | 0.9% | full-2, 7e91653 |
-| Static IR drop | 2.5% per rail | 0.77% VDD, 0.84% VSS at 50.2 mW (sign-off); own estimate at the specified macro power below | full-3 routed, 71f2a3f |
-| Scan | 8 chains at 100 MHz | 8 chains of 1,005 and 1,006 flops traced on the placed current RTL; shift simulation passed on full-2 | landing check, d5899a2; full-2 |
-| Four-state after reset | no unknown control output | FOURSTATE PASS on an earlier netlist of the frame-timed RTL | bbebfc7 |
-| Divided clocks and divider syncs | divided clocks rise with clk_core, constant latency | latency 44 after four in-phase and three out-of-phase syncs, phase outputs on their edges, crossing skew at most 55.1 ps at SS (netlist and STA of full-2; RTL of the frame-timed design) | full-2; 5c8cece |
-| DRC, LVS | no error beyond a stock block's | router 0 violations (full-3); sign-off drc and lvs passed on full-2 | full-3, full-2 |
-| Power at TT | about 40 mW estimated | 50.2 mW, register files 8.8 mW of view power (93.6 mW and 49.6 mW before the memory clock gates) | full-3 routed, 71f2a3f |
+| Coverage | 90% of lines and branches | 99.9% of lines, 99.8% of branches | full-4, 234fa78 |
+| Mutants, own bench alone | 26 of 30, 14 of 20 at a release | 29 of 30, 20 of 20 | full-4, 234fa78 |
+| Size | about 50,000 cells | 57,030 cells synthesized | full-4, 234fa78 |
+| Outline | 4:1, 54% starting utilization | core 298.08 x 74.52 um, die 23,022 um2; cells and macros 58.7% of the core after routing | full-4, 234fa78 |
+| Insertion delay | clk_core 350 ps, divided 420 ps | SS: clk_core 304.6 to 348.3 ps, clk_div2 357.8 to 367.8 ps, clk_div4 345.6 to 385.5 ps; FF: at most 246.9 ps | full-4, 234fa78 |
+| Crossing skew | at most 80 ps | clk_core and clk_div2 within 38.0 ps, clk_core and clk_div4 within 57.8 ps at SS; within 38.8 ps at FF | full-4, 234fa78 |
+| Clock-pin edge at TT | at most 60 ps | 31.9 ps at worst | full-4, 234fa78 |
+| SLVT share | at most 25% of cells | 1.4% (824 cells) | full-4, 234fa78 |
+| Static IR drop | 2.5% per rail | 0.83% VDD, 0.85% VSS at 53.3 mW (sign-off); 0.81% per rail at exactly the specified macro power (own estimate) | full-4, 234fa78 |
+| Scan | 8 chains at 100 MHz | 8 chains of 1,005 and 1,006 flops, shift simulation passed on the final netlist | full-4, 234fa78 |
+| Four-state after reset | no unknown control output | FOURSTATE PASS on the synthesized netlist | full-4, 234fa78 |
+| Divided clocks and divider syncs | divided clocks rise with clk_core, constant latency | zero-delay runs of the final netlist and the RTL: clk_div2 and clk_div4 rise only on clk_core edges, smp_phase and cmb_phase on their edges, latency 44 after four in-phase and three out-of-phase syncs; STA arrivals at crossing flops within 57.8 ps at SS (DIVSYNC PASS) | full-4, 234fa78 |
+| DRC, LVS | no error beyond a stock block's | sign-off drc and lvs passed; router 0 violations | full-4, 234fa78 |
+| Power at TT | about 40 mW estimated | 53.3 mW (sign-off, kit views plus the specified macro power); 42.8 mW with the macros at exactly the specified power | full-4, 234fa78 |
 
 ## Closed and open
 
@@ -65,21 +63,20 @@ Closed:
 - Changes after the RTL freeze (specification, Section 13): the frame-timed
   control of the second review's case S1, with review rows R1 to R5, and
   the memory clock gates from the IR report. The model checks pass (33 of
-  33), and sign-off's function checks pass on the RTL and bench.
+  33).
 - The design's own bench holds every run (12, sign-off's most), including
-  the former extra bench's register-level and scan rules, frame_control,
-  and a check that catches the aircraft clock gate on an inverted clock
+  the register-level and scan rules, frame_control, and a check that
+  catches the aircraft clock gate on an inverted clock
   (runs/08_frame_control_bench.rst).
-- Gate-level failures of collisions and steering: traced to unset variables
-  of the bench's steering model, which sign-off's gate-level runs fill at
-  random; the model now starts from reset values (runs/06_gate_level_trace.rst).
-- Flow: hold for both modes after the clock tree and global route, removal
-  padding, divided-sink grouping, memory clock gates placed beside their
-  macros, and the grid with M7 to M9 straps every 5.4 um
-  (runs/07_closure_trials.rst). On full-3, sign-off's slack and clock
-  checks pass on the final database and its electrical, power and IR checks
-  on the routed one, so the scan-mode hold, removal, clock-pin edge and IR
-  rows of the last run are closed.
+- Gate-level runs: every run passes on the synthesized and final netlists
+  of the current RTL from every start (run full-4); the earlier failures
+  were traced to the bench (runs/06_gate_level_trace.rst).
+- Closure (runs 07, 09 and 10): hold for both modes after the clock tree
+  and global route, removal padding, divided-sink grouping fed from the
+  earliest branch, memory clock gates beside their macros, the grid with M7
+  to M9 straps, and late clock branches swapped to SLVT on the routed
+  database. On full-4 every sign-off check on the layout passes, and the
+  own clock report meets insertion and crossing skew at SS and FF.
 - Hand-off views by make views, with Liberty arcs on the divided-clock
   ports, and an own check that the views agree; the divider-sync check
   (make divsync-sim) and the own IR estimate (make ir-estimate). Each own
@@ -87,37 +84,28 @@ Closed:
 
 Open (signoff/pending and below):
 
-- No whole sign-off run of the current RTL: the layout of the frame-timed
-  RTL was taken through global routing only (run grt-4, setup +5.1 ps, no
-  overflow), and run full-3 (memory gates, no frame-timed control) was
-  judged on its routed database before the ECO stage. The next full run
-  builds the current RTL to GDS and runs the whole sign-off.
-- The setup margin of full-3, +19.2 ps after the ECO stage, is below
-  full-2's +20.8 ps.
-- Clock insertion and crossing skew (own clock report): clk_core 370.0 ps
-  and clk_div4 436.6 ps at SS against 350 and 420 ps, and clk_core to
-  clk_div4 skew up to 101.8 ps at SS and 88.1 ps at FF against 80 ps. The
-  divided-sink groups that mended the clock-pin edges put a stage into the
-  west branches of clk_div4 (runs/09_full3_gated.rst). A second attempt,
-  which feeds each group from the branch that arrives earliest, brought
-  clk_div4 to 423.7 ps and that skew to 56.6 ps at the clock tree on
-  placement estimates (commit 3b54972), not yet routed; clk_core was not
-  changed by it.
 - The two-slice coherence run stands as the project's own check, because
-  sign-off's bench takes the design once (pending row with reason 'tool:').
-- Gate-level runs of the current RTL's netlists, the clock report's
-  insertion and skew figures, and the views of the current RTL wait for the
-  next full run.
+  sign-off's bench takes the design once, as dut (pending row with reason
+  'tool:', tried again with signoff 1.6d). While that row stands, a
+  release run cannot pass.
+- The setup margin, +16.2 ps at SS, is below full-2's +20.8 ps. The worst
+  path is the cubic's second product register of lane 0.
 - Mutant 14 of the current draw (a delay-memory read gate held open) only
-  spends power and is not seen at the ports; sign-off's proof did not settle
-  it.
+  spends power and is not seen at the ports; sign-off's proof did not
+  settle it, and the bars are met without it.
 
 Known weaknesses, found by reading the reports and by the probes:
 
+- clk_core meets its 350 ps insertion target with 1.7 ps to spare at SS.
+  Its latest sinks are the register port's core-side registers in the west
+  interface, furthest from the clock root, and the SLVT stage judged them
+  on the routed wires before the ECO routing, which moved them by about
+  11 ps.
 - The mutant catch of the lane's enable_before record depends on where a
   clk_core soft reset lands in the frame; a change of the bench's register
   timing could lose it.
-- The bench runs take 37.3 s in sign-off's build against its 40 s budget.
+- The bench runs took 37.3 s in sign-off's build against its 40 s budget
+  (commit 1f593c1).
 - The four-state simulation runs on the synthesized netlist, because Icarus
   cannot compile the sub-filter's RTL.
 - Icarus takes hours per corner to annotate the flat netlist with SDF, so
@@ -127,12 +115,10 @@ Known weaknesses, found by reading the reports and by the probes:
   hold at a neighbour is better checked flat (doc/integration.rst).
 - flow/clock_plan.tcl walks the divided trees breadth first twice, once
   for the SLVT swap and once for the sink grouping; one shared walk would
-  serve both, and was not written because the change could not be run
-  through the clock tree again before landing.
+  serve both.
 - tb/run_coherence.sh repeats run_bench.sh's RTL list and Verilator
   build, and the divider-sync testbench checks the clk_div2 and clk_div4
-  periods with two copies of the same lines; both work and were left as
-  they are at landing.
+  periods with two copies of the same lines.
 - The derotator holds four 24 x 16 multipliers that work every other cycle
   (about 1,200 um2); two, used on alternate cycles, would halve that.
 
