@@ -210,6 +210,43 @@ syncs:
     ff     clk_core  clk_div4      82   201.5-230.3     208.1-246.8      -4.2    38.8   pass
     ff     clk_div4  clk_core    3116   207.7-232.2     197.5-217.0     -34.7     8.4   pass
 
+Release run
+-----------
+
+With runs/signoff.csv written from this layout (commit 66983e1), the
+release run (signoff run signoff/kyoga_dbf.toml --release,
+build/signoff/release) judged the same database against the release bars:
+
+::
+
+    PASS  mutants      2 of 2 items passed
+    PASS  record       21 of 21 items passed
+    SIGNOFF PASS kyoga_dbf: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Commit 66983e1 carries the tag v1.0.
+
+Views and checks on broken inputs
+---------------------------------
+
+make views wrote the hand-off views from the final database, one corner a
+session, and its check found them in agreement:
+
+::
+
+    PASS   ports abstract           181 ports, names and directions as the netlist
+    PASS   arcs liberty ss          272 arcs on 179 of 181 ports: hold_rising 90, max_clock_tree_path 2, min_clock_tree_path 2, rising_edge 86, setup_rising 92
+    PASS   timed ports liberty ff   0 ports without arcs, besides the constant scan_en scan_mode
+    PASS   pin places               0 of 181 pins off their abstract shape
+    PASS   die abstract and gds     abstract 300.240 x 76.680, gds 300.240 x 76.680 from (0.000, 0.000)
+
+make eco-check read hold +10.7 ps at SS and +7.3 ps at FF in both modes on
+the rerouted layout. On this database each own check also failed on its
+broken input, as it must: the view check on a renamed abstract pin, the
+design statistics on a copy with half the simple cells in SLVT, the shift
+simulation on chain 5 alone with one link tied low, the drop estimate with
+the register files at ten times their power, and the divider-sync
+simulation on an inverted cmb_phase.
+
 Not run
 -------
 
