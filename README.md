@@ -116,6 +116,11 @@ Known weaknesses, found by reading the reports and by the probes:
 - flow/clock_plan.tcl walks the divided trees breadth first twice, once
   for the SLVT swap and once for the sink grouping; one shared walk would
   serve both.
+- flow/eco_clock.tcl, flow/eco_clock_vt.tcl and flow/eco.tcl open their
+  sessions with the same seven lines (database, views, constraints, wire
+  models, propagated clocks). One procedure in flow/common.tcl would serve
+  all three; it was not written after the release, because common.tcl is
+  an input of every stage and the change would rebuild the released layout.
 - tb/run_coherence.sh repeats run_bench.sh's RTL list and Verilator
   build, and the divider-sync testbench checks the clk_div2 and clk_div4
   periods with two copies of the same lines.
