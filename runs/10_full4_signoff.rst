@@ -3,9 +3,9 @@
 .. Full run of the frame-timed RTL and its whole sign-off
 .. ----------------------------------------------------------------------------
 
-==================================================
+====================================================
 Run 10: full-4, frame-timed RTL to GDS and sign-off
-==================================================
+====================================================
 
 Run full-4 built the frame-timed RTL (the RTL of commit 53e5589) from an
 empty build folder with the flow of commit c7c91fb on 8 threads, by
@@ -40,6 +40,11 @@ violation after five iterations (12,418, 1,146, 555, 9, 0).
 
 SLVT clock branches
 -------------------
+
+The ECO stage first mended the clock-pin edges at TT as on full-3: the
+SLVT tap buffer went in front of the divided taps on the clk_core port net
+(the divider flop's clock pin read 106.7 ps before it), and one tree buffer
+was upsized.
 
 On full-3 the project's clock report read clk_core up to 370.0 ps at SS on
 the routed database against the specification's 350 ps. The kit's
