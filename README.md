@@ -37,7 +37,7 @@ own checks.
 | Hold and removal, both modes, SS to FF | 8 ps uncertainty | hold +7.3 ps (FF), removal +18.3 ps (scan, SS) | release 1.0, 66983e1 |
 | Throughput | 16 core cycles per set of four sums | FIGURE frame_cycles 16 | release 1.0, 66983e1 |
 | Latency | at most 52 core cycles | FIGURE latency_cycles 44, and 44 after each of four syncs | release 1.0, 66983e1 |
-| Bench | every run passes | 12 of 12 runs, and 24 of 24 gate-level runs on the synthesized and final netlists from every start | release 1.0, 66983e1 |
+| Bench | every run passes, within 40 s | 12 of 12 runs in 21.7 s, and 24 of 24 gate-level runs on the synthesized and final netlists from every start | release 1.0, 66983e1 |
 | Coherence of two slices | sums equal across slices | 7,041 pairs of valid sums equal bit for bit over six cases (own check) | make coherence, 66983e1 |
 | Coverage | 90% of lines and branches | 99.9% of lines, 99.8% of branches | release 1.0, 66983e1 |
 | Mutants, own bench alone | 26 of 30, 14 of 20 at a release | 29 of 30, 20 of 20 | release 1.0, 66983e1 |
@@ -104,8 +104,6 @@ Known weaknesses, found by reading the reports and by the probes:
 - The mutant catch of the lane's enable_before record depends on where a
   clk_core soft reset lands in the frame; a change of the bench's register
   timing could lose it.
-- The bench runs took 37.3 s in sign-off's build against its 40 s budget
-  (commit 1f593c1).
 - The four-state simulation runs on the synthesized netlist, because Icarus
   cannot compile the sub-filter's RTL.
 - Icarus takes hours per corner to annotate the flat netlist with SDF, so
