@@ -90,6 +90,14 @@ commit 0c7d7df, judged the final database of run eco-1 and ended with:
     PASS  record       21 of 21 items passed, 0 s
     SIGNOFF PASS kyoga_dbf_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
+A build of the tagged commit from an empty build folder stops in release
+1.0's ECO stage, because the release 1.1 section of the Makefile redefines
+the variable that runs release 1.0's hold sessions. Commit ebe4a29 renames
+it and changes no stage's inputs. One make signoff from a clean checkout of
+ebe4a29 then rebuilt the release 1.0 and 1.1 databases equal byte for byte
+to those of the release run, gave SIGNOFF PASS and passed every own check
+(runs/12_clean_signoff.rst). The release run on ebe4a29 passed as well.
+
 5. Main figures
 ===============
 

@@ -28,6 +28,7 @@ full-3, ECO                 71f2a3f  GDS         +19.2    0.0      +9.1 FF   0  
 grt-4, frame-timed RTL      53e5589  global      +5.1     0.0      +11.6 SS  0          \-     \-          09_full3_gated.rst
 full-4, frame-timed RTL     234fa78  GDS         +16.2    0.0      +7.3 FF   0          0      8695        10_full4_signoff.rst
 eco-1, release 1.1 ECO      a292b4c  GDS         +14.3    0.0      +7.3 FF   \-         0      8696        11_release11_eco.rst
+clean-1, make signoff       ebe4a29  sign-off    +14.3    0.0      +7.3 FF   0          0      8696        12_clean_signoff.rst
 =========================== ======== =========== ======== ======== ========= ========== ====== =========== =======================
 
 From full-1 on, WNS, TNS and hold are sign-off's figures on the extracted
@@ -49,3 +50,9 @@ full-4, rebuilt from a clean clone, with the stages of commit a292b4c. Its
 figures are sign-off's on the ECO database. It was not routed globally, so
 it has no overflow figure, and its DRC is the router's count of the ECO
 routing.
+
+Run clean-1 is one make signoff of release 1.1 from a clean checkout of
+ebe4a29 with an empty build folder. Its overflow is that of release 1.0's
+global routing, its DRC the router's count after release 1.0's detailed
+routing and after the ECO routing, and its other figures are sign-off's on
+the ECO database, equal to eco-1's.

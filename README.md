@@ -29,7 +29,14 @@ commit a292b4c, gave SIGNOFF PASS, and every own check of make signoff
 passed on the same database. Its release run, signoff run
 signoff/kyoga_dbf_eco1.toml --release on commit 0c7d7df, gave SIGNOFF PASS
 with 30 checks passed, and release 1.1 is tagged v1.1 on that commit
-(doc/release_1.1.rst). Release 1.0 (tag v1.0, commit 66983e1) stays signed off as it
+(doc/release_1.1.rst). One make signoff from a clean checkout of commit
+ebe4a29 with an empty build folder (run clean-1, runs/12_clean_signoff.rst)
+rebuilt both layouts in 2 h 08 min on 8 threads, gave SIGNOFF PASS, passed
+every own check, and reproduced every figure below. Its databases equal
+those of eco-1 byte for byte. The release run on ebe4a29 passed too. A
+clean build of the tagged commit stops at release 1.0's ECO stage, on a
+Makefile fault that ebe4a29 corrects without changing any stage's inputs.
+Release 1.0 (tag v1.0, commit 66983e1) stays signed off as it
 was (doc/release_1.0.rst). The table compares the specification's targets
 with the figures of the release 1.1 sign-off run and of the own checks on
 its database.
@@ -113,12 +120,20 @@ Closed:
   1.0 database rebuilt from a clean clone of 984ecf8 was equal byte for
   byte, in its final DEF and netlist, to the one release 1.0 was signed off
   on.
+- make signoff from a clean checkout (run clean-1 on ebe4a29,
+  runs/12_clean_signoff.rst): SIGNOFF PASS on kyoga_dbf_eco1 and every own
+  check passing, in one run of 2 h 08 min. Its first attempt, on 037917d,
+  stopped in release 1.0's ECO stage, because the release 1.1 section of
+  the Makefile redefined the variable that runs release 1.0's hold
+  sessions. Cached builds had those stages done, so no run there showed it.
 
 Open (signoff/pending and below):
 
 - The two-slice coherence run stands as the project's own check, because
   sign-off's bench takes the design once, as dut (pending row with reason
-  'tool:', tried again with signoff 1.6d).
+  'tool:', tried again twice with signoff 1.6d, the second time with the
+  two-slice bench as the design's bench in a scratch copy, where the bench
+  check failed on its dut item).
 - The setup margin, +14.3 ps at SS on release 1.1 and +16.2 ps on release
   1.0, is below full-2's +20.8 ps. The ECO's decode of the phase count
   loads the near path from u_frame.frame_phase[1]_reg to the lane's
@@ -154,6 +169,8 @@ Known weaknesses, found by reading the reports and by the probes:
   release 1.0. scripts/edges_sim.sh repeats the Verilator build of
   tb/run_coherence.sh. The route check stage depends on its script by date,
   not by a content stamp like the other ECO stages.
+- make signoff does not rebuild the hand-off views. They are made by make
+  views and make eco1-views, which clean-1 did not run.
 - A site of the edit stage is kept from the reset start's NAND2 by hand
   (eco/eco1_edit.tcl), because the first routing found its pin under a kept
   coefficient-file wire.
