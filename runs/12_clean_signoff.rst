@@ -80,7 +80,8 @@ eco-1 were signed off from:
 - release 1.1 final.def, final.v and the patched RTL's synthesis: equal
   byte for byte;
 - release 1.1 final.gds: equal in every cell and shape by KLayout's
-  LayoutDiff, and different in bytes only in the library's time stamp.
+  LayoutDiff. Its 1,224 differing bytes all lie in the 204 library and
+  structure header records, which hold the time stamps.
 
 Of the 114 figures in sign-off's report.json, all but one equal those of
 eco-1. The exception is rtl_simulation_s, the run time of the RTL
