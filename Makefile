@@ -474,7 +474,6 @@ ECO_TESTS    := eco/tests.patch
 ECO_RTL      := eco/rtl.patch
 ECO_START    := $(FLOW_DIR)/final.odb
 ECO_SOURCES  := rtl tb model scripts flow constraints design.json
-ECO1_RUN      = $(OPENROAD) -no_init -no_splash -threads 8 -exit
 ECO_SETTINGS  = $(call settings,Design and kit|Placement|Routing|ECO|Finish)
 ECO_COPY      = rm -rf $(1) && mkdir -p $(1) && cp -r $(ECO_SOURCES) $(1)/ && \
                 for patch in $(2); do patch -p1 -s -d $(1) --no-backup-if-mismatch < $$patch; done
@@ -506,7 +505,7 @@ $(ECO_STAMPS)/edit: FORCE
 
 $(ECO_DIR)/eco1_edit.odb: $(ECO_STAMPS)/edit $(ECO_START)
 	@mkdir -p $(ECO_DIR)/logs
-	ECO_DIR=$(ECO_DIR) ECO_START=$(ECO_START) $(ECO1_RUN) -log $(ECO_DIR)/logs/eco1_edit.log eco/eco1_edit.tcl
+	ECO_DIR=$(ECO_DIR) ECO_START=$(ECO_START) $(OPENROAD_RUN) -log $(ECO_DIR)/logs/eco1_edit.log eco/eco1_edit.tcl
 
 # Setup and hold of both modes at SS and FF, a session each: on the edited
 # database with the changed nets on placement estimates, and again once
@@ -540,12 +539,12 @@ $(ECO_DIR)/eco1_route.odb: $(ECO_STAMPS)/route $(ECO_DIR)/eco1_edit.timed
 	cat $(ECO_DIR)/changed_nets.txt eco/eco1_neighbours.txt > $(ECO_DIR)/routed_nets.txt
 	ECO_ROUTE_ODB=$(ECO_DIR)/eco1_edit.odb ECO_ROUTE_NETS=$(ECO_DIR)/routed_nets.txt \
 	ECO_ROUTE_OUT=$@ ECO_ROUTE_DIR=$(ECO_DIR)/route ECO_ROUTE_THREADS=8 ECO_ROUTE_KEEPOUTS=eco/eco1_keepouts.txt \
-	    $(ECO1_RUN) -log $(ECO_DIR)/logs/eco1_route.log scripts/eco_route_kept.tcl
+	    $(OPENROAD_RUN) -log $(ECO_DIR)/logs/eco1_route.log scripts/eco_route_kept.tcl
 
 # Design rules round the routed nets, with every net an ordinary wire
 $(ECO_DIR)/eco1_route.checked: $(ECO_DIR)/eco1_route.odb eco/eco1_route_check.tcl
 	ECO_DIR=$(ECO_DIR) ECO_CHECK_NETS=$(ECO_DIR)/routed_nets.txt \
-	    $(ECO1_RUN) -log $(ECO_DIR)/logs/eco1_route_check.log eco/eco1_route_check.tcl
+	    $(OPENROAD_RUN) -log $(ECO_DIR)/logs/eco1_route_check.log eco/eco1_route_check.tcl
 	touch $@
 
 $(ECO_DIR)/eco1_route.timed: $(ECO_STAMPS)/timing $(ECO_DIR)/eco1_route.checked
@@ -556,7 +555,7 @@ $(ECO_STAMPS)/finish: FORCE
 	$(call stamp,eco/eco1_finish.tcl flow/common.tcl flow/extract.tcl constraints/$(DESIGN).func.sdc,$(OPENROAD) -version; $(ECO_SETTINGS))
 
 $(ECO_DIR)/final.odb: $(ECO_STAMPS)/finish $(ECO_DIR)/eco1_route.timed
-	ECO_DIR=$(ECO_DIR) $(ECO1_RUN) -log $(ECO_DIR)/logs/finish.log eco/eco1_finish.tcl
+	ECO_DIR=$(ECO_DIR) $(OPENROAD_RUN) -log $(ECO_DIR)/logs/finish.log eco/eco1_finish.tcl
 
 $(ECO_DIR)/klayout.lyt: $(ECO_STAMPS)/finish
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM)/KLayout/asap7.lyt \
@@ -623,7 +622,7 @@ eco1-tests-release10: $(ECO_SRC)/.patched
 # Every wire of release 1.0 is kept but those of the changed nets
 eco1-wire-diff: $(ECO_DIR)/final.odb
 	WIRE_DIFF_BEFORE=$(ECO_START) WIRE_DIFF_AFTER=$(ECO_DIR)/final.odb WIRE_DIFF_EXPECTED=$(ECO_DIR)/routed_nets.txt \
-	WIRE_DIFF_REPORT=$(ECO_DIR)/reports/wire_diff.txt $(ECO1_RUN) -log $(ECO_DIR)/logs/wire_diff.log scripts/wire_diff.tcl
+	WIRE_DIFF_REPORT=$(ECO_DIR)/reports/wire_diff.txt $(OPENROAD_RUN) -log $(ECO_DIR)/logs/wire_diff.log scripts/wire_diff.tcl
 
 # The wire comparison must fail on a copy of release 1.0 with a stub added to
 # one signal net and one clock net, and name the clock net
@@ -631,10 +630,10 @@ eco1-wire-diff: $(ECO_DIR)/final.odb
 eco1-wire-diff-case: $(ECO_START)
 	@mkdir -p $(ECO_DIR)/tests $(ECO_DIR)/logs
 	WIRE_CASE_ODB=$(ECO_DIR)/tests/touched_neighbour.odb \
-	    $(ECO1_RUN) -log $(ECO_DIR)/logs/touched_neighbour.log tests/cases/touched_neighbour.tcl
+	    $(OPENROAD_RUN) -log $(ECO_DIR)/logs/touched_neighbour.log tests/cases/touched_neighbour.tcl
 	@if WIRE_DIFF_BEFORE=$(ECO_START) WIRE_DIFF_AFTER=$(ECO_DIR)/tests/touched_neighbour.odb \
 	    WIRE_DIFF_REPORT=$(ECO_DIR)/tests/wire_diff_case.txt \
-	    $(ECO1_RUN) -log $(ECO_DIR)/logs/wire_diff_case.log scripts/wire_diff.tcl > /dev/null 2>&1; then \
+	    $(OPENROAD_RUN) -log $(ECO_DIR)/logs/wire_diff_case.log scripts/wire_diff.tcl > /dev/null 2>&1; then \
 	  echo "wire comparison passed a touched neighbour"; exit 1; \
 	elif ! grep -q '^wire_diff clock nets changed  *1 .*clknet_leaf_6_clk_core_regs' $(ECO_DIR)/logs/wire_diff_case.log || \
 	     ! grep -q '^wire_diff not expected  *2 ' $(ECO_DIR)/logs/wire_diff_case.log; then \
@@ -658,13 +657,13 @@ eco1-clock-report: $(ECO_DIR)/final.odb
 	failed=0; \
 	for corner in ss ff; do \
 	  FLOW_DIR=$(ECO_DIR) CLOCK_ODB=$(ECO_DIR)/final.odb CLOCK_CORNER=$$corner CLOCK_EXTRACT=1 \
-	  $(ECO1_RUN) -log $(ECO_DIR)/logs/clock_report_$$corner.log scripts/clock_report.tcl || failed=1; \
+	  $(OPENROAD_RUN) -log $(ECO_DIR)/logs/clock_report_$$corner.log scripts/clock_report.tcl || failed=1; \
 	done; \
 	exit $$failed
 
 eco1-design-stats: $(ECO_DIR)/final.odb
 	FLOW_DIR=$(ECO_DIR) STATS_ODB=$(ECO_DIR)/final.odb \
-	    $(ECO1_RUN) -log $(ECO_DIR)/logs/design_stats.log scripts/design_stats.tcl
+	    $(OPENROAD_RUN) -log $(ECO_DIR)/logs/design_stats.log scripts/design_stats.tcl
 
 # The ECO adds no register, so the chains are those of release 1.0
 eco1-scan-shift: $(ECO_DIR)/final.odb
@@ -678,7 +677,7 @@ eco1-fourstate: $(ECO_DIR)/synth.v
 eco1-ir-estimate: $(ECO_DIR)/final.odb
 	FLOW_DIR=$(ECO_DIR) IR_ODB=$(ECO_DIR)/final.odb IR_DIR=$(ECO_DIR)/ir \
 	IR_POWER=$(SIGNOFF_OUT)/$(DESIGN)_eco1/power/instances.tsv \
-	    $(ECO1_RUN) -log $(ECO_DIR)/logs/ir_estimate.log scripts/ir_estimate.tcl
+	    $(OPENROAD_RUN) -log $(ECO_DIR)/logs/ir_estimate.log scripts/ir_estimate.tcl
 
 eco1-divsync-sim: $(ECO_DIR)/final.odb
 	cd $(ECO_SRC) && FLOW_DIR=$(ECO_ABS) $(PYTHON) scripts/divsync_sim.py
@@ -703,7 +702,7 @@ signoff: $(ECO_DIR)/final.gds $(ECO_DIR)/synth.v
 .PHONY: eco1-views
 eco1-views: $(ECO_DIR)/final.gds
 	for step in layout ss tt ff; do \
-	  FLOW_DIR=$(ECO_DIR) VIEWS_STEP=$$step $(ECO1_RUN) -log $(ECO_DIR)/logs/views_$$step.log flow/views.tcl; \
+	  FLOW_DIR=$(ECO_DIR) VIEWS_STEP=$$step $(OPENROAD_RUN) -log $(ECO_DIR)/logs/views_$$step.log flow/views.tcl; \
 	done
 	$(PYTHON_EXE) scripts/check_views.py --views $(ECO_DIR)/views --design $(DESIGN) | tee $(ECO_DIR)/logs/check_views.log
 	$(MAKE) --no-print-directory views

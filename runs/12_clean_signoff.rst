@@ -39,8 +39,11 @@ Their command is the Makefile variable ECO_RUN, and the release 1.1 section
 defined a variable of the same name further down, which make expands in
 place of the first. The cached build had those stages done before the
 release 1.1 section was written, so no run there showed it. Commit ebe4a29
-renames the release 1.1 runner ECO1_RUN. No stage's inputs changed, so the
-cached build stayed up to date.
+renames the release 1.1 runner ECO1_RUN. The next change replaced that
+variable with the flow's own OPENROAD_RUN, which expands to the same
+command. make -n -B for signoff, eco1-views and eco1-wire-diff-case
+printed the same 930 lines before and after that change.
+No stage's inputs changed, so the cached build stayed up to date.
 
 The build of the first attempt was then taken on from the failed stage with
 the fix (4,601 s), as an early check of the later stages while clean-1 ran
