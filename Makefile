@@ -98,7 +98,7 @@ $(FLOW_DIR)/unit_area.txt: $(foreach unit,$(UNIT_PRESENT),$(FLOW_DIR)/units/$(un
 # ============================================================================
 
 $(STAMPS)/floorplan: FORCE
-	$(call stamp,flow/floorplan.tcl flow/scan.tcl flow/common.tcl,$(OPENROAD) -version; $(call settings,Design and kit|Floorplan))
+	$(call stamp,flow/floorplan.tcl flow/scan.tcl flow/common.tcl $(DROPIN_REFERENCE)/$(DESIGN)_pins.tsv,$(OPENROAD) -version; $(call settings,Design and kit|Floorplan))
 
 $(STAMPS)/pdn: FORCE
 	$(call stamp,flow/pdn.tcl flow/common.tcl,$(OPENROAD) -version; $(call settings,Design and kit|Floorplan|Power grid))
