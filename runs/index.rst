@@ -38,6 +38,8 @@ r20-t2, routed              8d4f04f  sign-off    +12.9    0.0      +8.0 FF   0  
 r20-t5, no root delay       5087d5b  clock tree  +4.2     0.0      -13.2 FF  not routed \-     6812        14_release20_trials.rst
 r20-f1, clean clone         61941a9  sign-off    +25.6    0.0      +9.6      0          fail   8234        15_release20_signoff.rst
 r20-f1, swaps applied       ea78b67  sign-off    +25.6    0.0      +9.6      0          0      8234        15_release20_signoff.rst
+r20-f2, clock tree          783e2e8  clock tree  +4.2     0.0      -13.5 FF  not routed \-     \-          16_release20_f2.rst
+r20-f2, rerouted ECO        9b419b2  ECO         +3.9     0.0      +0.1 FF   0          0      \-          16_release20_f2.rst
 =========================== ======== =========== ======== ======== ========= ========== ====== =========== =======================
 
 From full-1 on, WNS, TNS and hold are sign-off's figures on the extracted
@@ -83,4 +85,7 @@ and LVS because its setup recovery stage wrote the database after an
 extraction; the second r20-f1 row is the same run's layout with the swaps
 applied to the routed database afresh, which passed every check but the
 record of release 1.1. Hold there is sign-off's worst over modes and
-corners.
+corners. The r20-f2 rows give the flow's figures after the clock tree,
+with hold at placement, and sign-off's slack check on the rerouted
+database of its ECO stage, which stopped before finishing because its
+hold fell below the release's goal.

@@ -35,7 +35,7 @@ not yet signed off.
 |---|---|---|
 | 1.0 | 66983e1 | signed off (doc/release_1.0.rst) |
 | 1.1 | 49a6630 | signed off on a292b4c, release run on 0c7d7df; a clean build of 0c7d7df stops on a Makefile fault that ebe4a29 corrects without changing any stage's inputs, and 49a6630 builds the same layout (doc/release_1.1.rst, runs/12_clean_signoff.rst) |
-| 2.0 | main | power and area recovery in progress: RTL and bench pass, built from a clean clone as run r20-f1, not signed off (below) |
+| 2.0 | main | power and area recovery in progress: RTL and bench pass, built from a clean clone as run r20-f1 and again from the floorplan as run r20-f2, not signed off (below) |
 
 ## Release 2.0 so far
 
@@ -46,18 +46,21 @@ register bank by its load rate in the workload (runs/13_release20_analysis.rst).
 The RTL of a0da339 gates 3,104 flops of rarely loaded clk_core banks behind
 103 clock gates without hold multiplexers, and forms the derotator's
 products with two shared multipliers. The table gives the figures measured
-so far.
+so far. Run r20-f1 (runs/15_release20_signoff.rst) is the latest layout
+that was finished. Run r20-f2 (runs/16_release20_f2.rst) placed the pins
+from release 1.1's table and lifted the late divided taps, and stopped in
+its setup recovery stage on hold.
 
 | Item | Release 1.1 | Release 2.0 now | Goal | Run, commit |
 |---|---|---|---|---|
 | Cells and macros at the floorplan with scan | 56.9% | 52.8% | 54.0% at most | r20-f1, 61941a9 (floorplan report) |
 | Synthesized cells | 57,120, 7,715.1 um2 | 49,314 (sign-off's count on r20-f1); 6,812.4 um2 (r20-t1, the same RTL and synthesis) | \- | r20-f1, 61941a9; r20-t1, a0da339 |
 | Power at TT with the workload | 53.3 mW | 47.2 mW (sign-off's power check) | 48.0 mW at most | r20-f1, 61941a9 |
-| Setup at SS, hold | +14.3 ps, +7.3 ps | +25.6 ps, +9.6 ps (sign-off's slack check) | +14.0 ps, +7.0 ps | r20-f1, 61941a9 |
-| clk_core insertion at SS, routed and extracted | 348.6 ps | 337.6 ps | 340 ps at most | own clock report, r20-f1 |
-| Crossing skew at SS | 58.3 ps | 68.7 ps (specification: 80 ps) | 60 ps at most | own clock report, r20-f1 |
-| Macro clock skew at SS | within 80 ps | 83.5 and 81.8 ps at two steering weight memories, over the specification's 80 ps | 80 ps at most | own clock report, r20-f1 |
-| Pins against release 1.1 | \- | outline, supply, north and west pins equal; the 44 south pins four tracks east | equal | make views-dropin, r20-f1 |
+| Setup at SS, hold | +14.3 ps, +7.3 ps | +25.6 ps, +9.6 ps on r20-f1 (sign-off's slack check); +3.9 ps, +0.1 ps on r20-f2's rerouted database before the setup recovery | +14.0 ps, +7.0 ps | r20-f1, 61941a9; r20-f2, 9b419b2 |
+| clk_core insertion at SS, routed and extracted | 348.6 ps | 337.6 ps on r20-f1; 345.5 ps after the SLVT clock step on r20-f2, on estimates for the ECO's new nets | 340 ps at most | own clock report, r20-f1; eco_clock_vt report of r20-f2, 9b419b2 |
+| Crossing skew at SS | 58.3 ps | 68.7 ps on r20-f1 (specification: 80 ps); 29.0 ps after routing on r20-f2, not finished | 60 ps at most | own clock report, r20-f1; route.odb of r20-f2, 783e2e8 |
+| Macro clock skew at SS | within 80 ps | 83.5 and 81.8 ps at two steering weight memories on r20-f1, over the specification's 80 ps; the steering memories within 82.0 ps after routing on r20-f2 (r20-f1 at that stage: 97.4 ps) | 80 ps at most | own clock report, r20-f1; route.odb of r20-f2, 783e2e8 |
+| Pins against release 1.1 | \- | r20-f1: outline, supply, north and west pins equal, the 44 south pins four tracks east; r20-f2: all 181 pin shapes of the floorplan database equal release 1.1's abstract (no final database to check the views on) | equal | make views-dropin, r20-f1; a session on the floorplan database of 783e2e8 |
 | Whole sign-off run | SIGNOFF PASS | 28 passed, failed only the record of release 1.1 (routing, DRC on 50 of 248 windows, LVS, gate-level 24 of 24, equivalence, drop); the first final database of the run failed routing, drc and lvs (below) | SIGNOFF PASS | r20-f1, ea78b67 |
 | Static drop at the specified macro power | 0.81% per rail | 0.900% VDD, 0.665% VSS | 2.5% at most | own estimate, r20-f1, ea78b67 |
 | Bench | 12 of 12, latency 44 | 12 of 12, latency 44 after each of four syncs; gate-level 24 of 24 | latency 44 | r20-f1, 61941a9 |
@@ -181,36 +184,46 @@ Open (signoff/pending and below):
 - Release 2.0 is not signed off. Run r20-f1 (runs/15_release20_signoff.rst)
   built it from a clean clone of main in an empty build folder. It meets
   the utilization, power, setup, hold and clk_core insertion goals
-  (52.8%, 47.2 mW, +25.6 ps, +9.6 ps, 337.6 ps at SS), but:
-  - its first final database failed sign-off's routing, drc and lvs,
-    because the new setup recovery stage wrote its database after an
-    extraction, which drops the router's patches (17,240 M2 minimum-area
-    and 3,172 corner spacing faults; the ECO reroute's database passed the
-    routing check). Commit ea78b67 applies the swaps to the routed
-    database read afresh, and the whole sign-off run on the layout it made
-    failed only the record of release 1.1;
+  (52.8%, 47.2 mW, +25.6 ps, +9.6 ps, 337.6 ps at SS), and sign-off's
+  whole run on its layout failed only the record of release 1.1, but:
   - the own clock report fails at SS: two steering weight memories on
-    clk_div4 are 83.5 and 81.8 ps from the clk_core registers that launch
-    into them (specification: 80 ps), and the clk_core to clk_div4
-    crossing skew, 68.7 ps, misses the release's 60 ps goal. Removing the
-    delay buffers at the register tree's root made clk_core earlier, and
-    nothing in the flow pulls a late divided clock back, since the
-    divided-clock balance only delays an early one;
+    clk_div4 are 83.5 and 81.8 ps from the registers that launch into
+    them (specification: 80 ps), and the clk_core to clk_div4 crossing
+    skew, 68.7 ps, misses the release's 60 ps goal;
   - the drop-in check finds the 44 south pins four tracks (2.112 um) east
-    of release 1.1's: the floorplan gives each pin group a region and an
-    order, not release 1.1's places. The pins must be placed from release
-    1.1's table, which needs a new build;
-  - the record (runs/signoff.csv) still holds release 1.1, the release
-    run, the views of a signed-off layout, doc/release_2.0.rst's figures,
-    the tag v2.0 and the clean-checkout make signoff are not done.
+    of release 1.1's.
+- Run r20-f2 (runs/16_release20_f2.rst) rebuilt it from the floorplan with
+  the pins placed from release 1.1's table and the late divided taps fed
+  one level up the tree. After routing the crossing skew was 29.0 ps and
+  the steering memories within 82.0 ps (r20-f1 at that stage: 58.4 and
+  97.4 ps), and the floorplan's pins equal release 1.1's. But clk_core
+  came out 19.6 ps later than on r20-f1 after routing, because the tree
+  builder had put two delay buffers in series above the coefficient
+  file's and frame unit's gates. Removing them in the clock ECO left
+  their merged nets to be timed on estimates in the hold repair, and
+  after the reroute one port path (scan_in[3] to
+  u_frame.steer_frame[26]/SI) had 1.6 ps of func hold at FF in the flow
+  and 0.1 ps of scan hold at FF at sign-off, under the 7 ps floor of the
+  setup recovery, which stopped. Setup before the recovery was +3.9 ps.
+  The clock tree stage now removes every delay buffer of the tree builder
+  (99a0e63), and the SLVT clock step's clk_core floor is 280 ps
+  (9b419b2). A build of 99a0e63 from the clock tree on was started and is
+  not recorded; its clock tree, on placement estimates, still has the
+  coefficient file's words as the latest clk_core sinks (409.7 ps).
+- Not done: a finished layout with the corrections, the record
+  (runs/signoff.csv still holds release 1.1), the release run, the views
+  of a signed-off layout, doc/release_2.0.rst, the tag v2.0 and the
+  clean-checkout make signoff.
 - The shift from the clock tree estimate to the routed figure was -69.1 ps
   on r20-t2 and -63.9 ps on r20-f1 (401.5 ps to 337.6 ps).
 
 - The two-slice coherence run stands as the project's own check, because
   sign-off's bench takes the design once, as dut (pending row with reason
-  'tool:', tried again twice with signoff 1.6d, the second time with the
-  two-slice bench as the design's bench in a scratch copy, where the bench
-  check failed on its dut item).
+  'tool:', tried again three times with signoff 1.6d. Named as an extra
+  bench, it is not run by the bench check, and the coverage check, which
+  builds it, does not compile its fork blocks. As the design's bench in a
+  scratch copy it stops at the same compile error, and with its cases
+  left out the bench check fails on its dut item).
 - Mutant 14 of the current draw (a delay-memory read gate held open) only
   spends power and is not seen at the ports; sign-off's proof did not
   settle it. Mutant 2 of the release 2.0 draw (rst_core_hard stuck at 0 in
@@ -222,6 +235,16 @@ Open (signoff/pending and below):
   The locked bench cannot be changed, and the bars are met without both.
 
 Known weaknesses, found by reading the reports and by the probes:
+
+- With every delay buffer of the tree builder removed at the clock tree,
+  the trunk buffers above the gated branches drive the removed buffers'
+  loads as well, and the coefficient file's words stay the latest
+  clk_core sinks there. Only a routed build shows whether the SLVT clock
+  step and the ECO bring them under 340 ps.
+- The SLVT clock step's clk_core floor lies below every clk_core sink, so
+  it no longer holds the early clk_core sinks where they meet the divided
+  clocks; the crossing skew rests on the own clock report of each
+  finished layout.
 
 - clk_core meets its 350 ps insertion target with 1.4 ps to spare at
   SS. Its latest sinks are the register port's core-side registers in the
