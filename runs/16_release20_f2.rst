@@ -10,9 +10,10 @@ Run 16: r20-f2, release 2.0 with release 1.1's pins and late taps
 Run r20-f2 built release 2.0 again from the floorplan on, after two
 corrections to the flow of r20-f1 (run 15), whose whole sign-off run
 passed but whose pins and divided-clock skew did not meet the release.
-It ran in the working checkout on commit 783e2e8, from the synthesized
+It ran in the working checkout by make on 8 threads, from the synthesized
 netlist of r20-f1 (the same RTL and synthesis settings, so an equal
-content stamp), by make on 8 threads.
+content stamp). The stages up to detailed routing ran on commit 783e2e8,
+and the ECO stages on the commits named below.
 
 Pins
 ----
