@@ -185,7 +185,24 @@ timed on estimates, and the clock ECO no longer removes any (commit
 
 The latest clk_core sinks stay the coefficient file's words, now behind a
 trunk buffer that drives the loads of the removed buffers as well. That
-build was routed further, and its result is not recorded here.
+build, run r20-f3 of commit 99a0e63 from the clock tree on, routed with 0
+violations. The own clock report on its routed database (SS, extracted)
+and the SLVT clock step read:
+
+::
+
+    item                                   r20-f1        r20-f2        r20-f3
+    clk_core after routing                 325.1-381.9   334.4-401.5   316.3-389.0
+    crossing clk_core to clk_div4          3.7 to 52.6   -13.4 to 19.7 4.7 to 38.9
+    crossing clk_div4 to clk_core          -58.4 to 17.5 -20.7 to 29.0 -46.5 to 20.0
+    steering memories, skew                -97.4 worst   -82.0 worst   -82.5 worst
+    delay memories, worst skew             96.5          111.2         112.2
+    clk_core after the SLVT clock step     349.1         345.5         335.0
+
+On r20-f3 the SLVT clock step left no clk_core sink over its 335 ps limit.
+Its ECO and reroute had not ended when this record was written, so its
+hold after the reroute, its final database and every check on it are not
+recorded here.
 
 Figures
 -------

@@ -207,9 +207,13 @@ Open (signoff/pending and below):
   setup recovery, which stopped. Setup before the recovery was +3.9 ps.
   The clock tree stage now removes every delay buffer of the tree builder
   (99a0e63), and the SLVT clock step's clk_core floor is 280 ps
-  (9b419b2). A build of 99a0e63 from the clock tree on was started and is
-  not recorded; its clock tree, on placement estimates, still has the
-  coefficient file's words as the latest clk_core sinks (409.7 ps).
+  (9b419b2). Run r20-f3 of 99a0e63, rebuilt from the clock tree on,
+  routed with 0 violations at 316.3 to 389.0 ps on clk_core after routing
+  and 335.0 ps after the SLVT clock step, with the crossing skew within
+  46.5 ps. Its ECO reroute had not ended at this commit, so its hold and
+  every check of a finished layout are still to come; the delay memories'
+  skew after routing, 112.2 ps, is above r20-f1's 96.5 ps at that stage,
+  where r20-f1 ended at 77.4 ps.
 - Not done: a finished layout with the corrections, the record
   (runs/signoff.csv still holds release 1.1), the release run, the views
   of a signed-off layout, doc/release_2.0.rst, the tag v2.0 and the
