@@ -40,6 +40,7 @@ r20-f1, clean clone         61941a9  sign-off    +25.6    0.0      +9.6      0  
 r20-f1, swaps applied       ea78b67  sign-off    +25.6    0.0      +9.6      0          0      8234        15_release20_signoff.rst
 r20-f2, clock tree          783e2e8  clock tree  +4.2     0.0      -13.5 FF  not routed \-     \-          16_release20_f2.rst
 r20-f2, rerouted ECO        9b419b2  ECO         +3.9     0.0      +0.1 FF   0          0      \-          16_release20_f2.rst
+r20-f3, routed              99a0e63  route       +5.0     0.0      -13.5 FF  0          0      \-          16_release20_f2.rst
 =========================== ======== =========== ======== ======== ========= ========== ====== =========== =======================
 
 From full-1 on, WNS, TNS and hold are sign-off's figures on the extracted
@@ -88,4 +89,5 @@ record of release 1.1. Hold there is sign-off's worst over modes and
 corners. The r20-f2 rows give the flow's figures after the clock tree,
 with hold at placement, and sign-off's slack check on the rerouted
 database of its ECO stage, which stopped before finishing because its
-hold fell below the release's goal.
+hold fell below the release's goal. The r20-f3 row gives the flow's setup after global routing, the hold
+at placement (the placement of r20-f2) and the router's count.

@@ -243,8 +243,9 @@ Known weaknesses, found by reading the reports and by the probes:
 - With every delay buffer of the tree builder removed at the clock tree,
   the trunk buffers above the gated branches drive the removed buffers'
   loads as well, and the coefficient file's words stay the latest
-  clk_core sinks there. Only a routed build shows whether the SLVT clock
-  step and the ECO bring them under 340 ps.
+  clk_core sinks there. On r20-f3 the SLVT clock step brought every
+  clk_core sink to 335.0 ps or less, on estimates for the ECO's new nets;
+  the reroute's shift on that build is still to be measured.
 - The SLVT clock step's clk_core floor lies below every clk_core sink, so
   it no longer holds the early clk_core sinks where they meet the divided
   clocks; the crossing skew rests on the own clock report of each
