@@ -137,6 +137,9 @@ $(STAMPS)/eco_route: FORCE
 $(STAMPS)/eco_setup_vt: FORCE
 	$(call stamp,flow/eco_setup_vt.tcl flow/extract.tcl flow/common.tcl constraints/$(DESIGN).func.sdc constraints/$(DESIGN).scan.sdc,$(OPENROAD) -version; $(call settings,Design and kit|Setup recovery))
 
+$(STAMPS)/eco_macro_gate: FORCE
+	$(call stamp,flow/eco_macro_gate.tcl flow/macro_skew.tcl flow/clock_plan.tcl flow/eco_setup_vt.tcl flow/extract.tcl flow/common.tcl constraints/$(DESIGN).func.sdc constraints/$(DESIGN).scan.sdc,$(OPENROAD) -version; $(call settings,Design and kit|Setup recovery|Macro gates))
+
 $(STAMPS)/finish: FORCE
 	$(call stamp,flow/finish.tcl flow/extract.tcl flow/common.tcl constraints/$(DESIGN).func.sdc,$(OPENROAD) -version; $(call settings,Design and kit|Placement|Finish))
 
@@ -223,7 +226,21 @@ eco-setup-vt-case: $(FLOW_DIR)/eco_setup_vt.odb
 	  echo "the setup recovery's hold check failed on its floor, as it must"; \
 	fi
 
-$(FLOW_DIR)/final.odb: $(STAMPS)/finish $(FLOW_DIR)/eco_setup_vt.odb
+# Macro clock gates to the threshold flavour that meets the macro skew
+# target at SS, chosen on extracted wires and applied to the routed
+# database without extraction, then hold checked in each mode at FF and SS
+# by the setup recovery's check step
+$(FLOW_DIR)/eco_macro_gate.odb: $(STAMPS)/eco_macro_gate $(FLOW_DIR)/eco_setup_vt.odb
+	rm -f $@
+	for step in pick apply; do \
+	  MACRO_GATE_STEP=$$step $(OPENROAD_RUN) -log $(FLOW_DIR)/logs/eco_macro_gate_$$step.log flow/eco_macro_gate.tcl || { rm -f $@; exit 1; }; \
+	done
+	for mode in func scan; do for corner in ff ss; do \
+	  SETUP_VT_STEP=check SETUP_VT_MODE=$$mode SETUP_VT_CORNER=$$corner SETUP_VT_DB=eco_macro_gate \
+	  $(OPENROAD_RUN) -log $(FLOW_DIR)/logs/eco_macro_gate_check_$${mode}_$$corner.log flow/eco_setup_vt.tcl || { rm -f $@; exit 1; }; \
+	done; done
+
+$(FLOW_DIR)/final.odb: $(STAMPS)/finish $(FLOW_DIR)/eco_macro_gate.odb
 	$(OPENROAD_RUN) -log $(FLOW_DIR)/logs/finish.log flow/finish.tcl
 
 # GDS from the final DEF and the kit's cell layouts. The fakeram macros have

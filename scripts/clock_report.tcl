@@ -10,6 +10,7 @@
 source flow/common.tcl
 source flow/extract.tcl
 source flow/clock_plan.tcl
+source flow/macro_skew.tcl
 
 set odb    $::env(CLOCK_ODB)
 set corner $::env(CLOCK_CORNER)
@@ -90,47 +91,6 @@ proc sink_latencies {} {
         }
     }
     return $found
-}
-
-# The clock gate in front of a macro clock pin, or "-"
-proc gate_of_pin {pin} {
-    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
-    if {[llength $driver] && [string match ICG* [get_property [get_cells -of_objects $driver] ref_name]]} {
-        return [get_full_name [get_cells -of_objects $driver]]
-    }
-    return -
-}
-
-# Clock skew, in ps, of every setup path of the macro's own clock into its
-# data inputs and out of its clock pins, one per endpoint: capturing less
-# launching arrival
-proc macro_skews {macro clock} {
-    global macro_clock_pins
-    set inputs {}
-    set clocks {}
-    foreach pin [get_pins [$macro getName]/*] {
-        set name [get_property $pin name]
-        if {$name in $macro_clock_pins} {
-            lappend clocks $pin
-        } elseif {[get_property $pin direction] eq "input"} {
-            lappend inputs $pin
-        }
-    }
-    set skews {}
-    set clock [get_clocks $clock]
-    foreach {option pins other} [list -to $inputs -from -from $clocks -to] {
-        if {![llength $pins]} continue
-        foreach path [find_timing_paths $option $pins $other $clock -path_delay max \
-                          -group_path_count 1000000 -endpoint_path_count 1] {
-            if {![$path is_check]} continue
-            # a clock gate's enable check is timed against the gate's own,
-            # earlier, clock and is no register that captures from the macro
-            set end_cell [get_cells -of_objects [$path pin]]
-            if {[string match ICG* [get_property $end_cell ref_name]]} continue
-            lappend skews [expr {[$path clk_skew] * 1e12}]
-        }
-    }
-    return $skews
 }
 
 proc clock_pin_of {pin_name} {
