@@ -5,19 +5,19 @@ kyoga_dbf,bench_sync1_latency_cycles,44
 kyoga_dbf,bench_sync2_latency_cycles,44
 kyoga_dbf,bench_sync3_latency_cycles,44
 kyoga_dbf,bench_sync4_latency_cycles,44
-kyoga_dbf,cell_area_um2,8694.65
+kyoga_dbf,cell_area_um2,8225.72
 kyoga_dbf,core_area_um2,22212.9
 kyoga_dbf,die_area_um2,23022.4
-kyoga_dbf,excepted_endpoints,360
+kyoga_dbf,excepted_endpoints,356
 kyoga_dbf,exceptions,17
-kyoga_dbf,hold_slack_ns,0.007266
+kyoga_dbf,hold_slack_ns,0.008435
 kyoga_dbf,max_delays_ns,14.4445
 kyoga_dbf,period_ns,0.8889
-kyoga_dbf,power_mw,53.2595
-kyoga_dbf,setup_slack_ns,0.016188
-kyoga_dbf,synth_cells,57030
-kyoga_dbf,timed_endpoints,42371
-kyoga_dbf,wire_length_um,324108
+kyoga_dbf,power_mw,46.8456
+kyoga_dbf,setup_slack_ns,0.026513
+kyoga_dbf,synth_cells,49314
+kyoga_dbf,timed_endpoints,41700
+kyoga_dbf,wire_length_um,307913
 kyoga_dbf_eco1,bench_frame_cycles,16
 kyoga_dbf_eco1,bench_latency_cycles,44
 kyoga_dbf_eco1,bench_sync1_latency_cycles,44
