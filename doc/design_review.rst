@@ -482,7 +482,9 @@ how release 2.0 meets them.
        shift from the clock tree to the routed figure is measured on the
        first trial.
      - own clock report after the clock tree and on the final database of
-       every routed trial
+       every routed trial; shift from the clock tree to the final layout
+       -69.1 ps on r20-t2, -63.9 ps on r20-f1 and -85.7 ps on r20-f3
+       (runs/14, 15 and 17)
    * - F4
      - Buffer and sizing recovery cannot move the utilization, which is
        measured on the synthesized netlist with scan at the floorplan.

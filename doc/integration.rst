@@ -192,11 +192,13 @@ holds only the sites over the delay memory. Each bump has a 16 um square pad
 and feeds every M9 strap of its rail under the pad. signoff/kyoga_dbf.power.toml
 lists the feed points that follow from this model.
 
-On the sign-off workload at TT the block draws 53.3 mW, counting the kit
-views' macro power and the specified macro power together, and 42.8 mW
-with each macro at exactly the specified power (12.4 mW of macros). With
-this bump model the static drop is 0.83% on VDD and 0.85% on VSS at the
-first figure, and 0.81% on each rail at the second (run full-4).
+On the sign-off workload at TT release 2.0 draws 46.85 mW, counting the
+kit views' macro power and the specified macro power together, and
+36.41 mW with each macro at exactly the specified power (12.4 mW of
+macros). With this bump model the static drop is 1.06% on VDD and 0.71% on
+VSS at the first figure (sign-off), and 0.96% on VDD and 0.65% on VSS at
+the second (own estimate), both on run r20-f3. Release 1.1 drew 53.3 mW
+and 42.8 mW.
 
 6. Hand-off views
 =================
@@ -237,7 +239,10 @@ rests on them is an estimate.
 Every port lies on one of three edges, on M5 on the long edges and on M4
 on the west edge. The pin table names
 the side, layer, position in um and clock domain of each port. The table
-below summarizes it.
+below summarizes it. From release 2.0 the floorplan places every pin at
+the centre, layer and size of release 1.1's pin table, and the views of
+release 2.0 have release 1.1's abstract size, pins, pin order and pin
+shapes (own drop-in check).
 
 ======= ================================================================
 Edge    Ports
@@ -253,7 +258,12 @@ West    clk_core, clk_reg, rst_n, div_sync, reg_*, scan_*
 Release 1.1 is a functional change on the layout of release 1.0 (run
 full-4): its abstract and pin order are those of release 1.0, and its
 Liberty models and netlists are new. Release 1.0 has the defects listed in
-the README, so a chip should take release 1.1. The items still open, each
+the README. Release 2.0 (doc/release_2.0.rst) is a new layout of the same
+function, a drop-in for release 1.1 with the same abstract and pin order
+and new Liberty models, netlists and SPEF; its clock arrivals at the ports
+are earlier than release 1.1's (clk_core 284.6 to 324.0 ps at SS against
+304.6 to 348.6 ps), so a chip that balanced its clocks to release 1.1's
+views must read release 2.0's. The items still open, each
 with its figure and cause, are listed in the README and in
 signoff/pending. The fakeram macros
 have typical views only, so their timing and power are estimates, and their

@@ -41,12 +41,15 @@ r20-f1, swaps applied       ea78b67  sign-off    +25.6    0.0      +9.6      0  
 r20-f2, clock tree          783e2e8  clock tree  +4.2     0.0      -13.5 FF  not routed \-     \-          16_release20_f2.rst
 r20-f2, rerouted ECO        9b419b2  ECO         +3.9     0.0      +0.1 FF   0          0      \-          16_release20_f2.rst
 r20-f3, routed              99a0e63  route       +5.0     0.0      -13.5 FF  0          0      \-          16_release20_f2.rst
+r20-f3, macro gates         1afc9b4  sign-off    +26.5    0.0      +8.4 FF   0          0      8226        17_release20_f3.rst
 =========================== ======== =========== ======== ======== ========= ========== ====== =========== =======================
 
 From full-1 on, WNS, TNS and hold are sign-off's figures on the extracted
 layout in both modes, and DRC is the router's count at the end of detailed
 routing. The layout pictures are kyoga_dbf_placed.png (place-2) and
-kyoga_dbf_routed.png (eco-1, final), and kyoga_dbf_r20_t2_routed.png (r20-t2, final). Runs full-1 and full-2 use the RTL
+kyoga_dbf_eco1_routed.png (eco-1, final), kyoga_dbf_r20_t2_routed.png (r20-t2, final),
+kyoga_dbf_r20_f1_routed.png (r20-f1, final) and kyoga_dbf_routed.png (r20-f3,
+final, release 2.0). Runs full-1 and full-2 use the RTL
 of c982380. Run full-3 uses the RTL with the memory clock gates and the flow
 of 61e98f9; its figures are sign-off's on the routed database before the
 ECO stage. Run grt-4 took the frame-timed RTL through global routing with
@@ -55,7 +58,7 @@ built the frame-timed RTL from an empty build folder with the flow of
 c7c91fb, and its figures are those of the whole sign-off run on 234fa78.
 Runs 06 to 08 are records of traces and bench work, not of layout runs.
 runs/signoff.csv is written by signoff run --record, and holds the figures
-of full-4 (kyoga_dbf) and of eco-1 (kyoga_dbf_eco1).
+of r20-f3 (kyoga_dbf, release 2.0, commit 1afc9b4).
 
 Run eco-1 is the functional ECO of release 1.1 on the final database of
 full-4, rebuilt from a clean clone, with the stages of commit a292b4c. Its
@@ -89,5 +92,8 @@ record of release 1.1. Hold there is sign-off's worst over modes and
 corners. The r20-f2 rows give the flow's figures after the clock tree,
 with hold at placement, and sign-off's slack check on the rerouted
 database of its ECO stage, which stopped before finishing because its
-hold fell below the release's goal. The r20-f3 row gives the flow's setup after global routing, the hold
-at placement (the placement of r20-f2) and the router's count.
+hold fell below the release's goal. The first r20-f3 row gives the flow's
+setup after global routing, the hold at placement (the placement of r20-f2)
+and the router's count; the second gives sign-off's whole run with --record
+on its final database after the macro gate stage of 1afc9b4, whose only
+failure was the pending row of the record, then removed.

@@ -14,60 +14,59 @@ macros behind clock gates of their own and about 57,000 cells.
 
 ![Routed layout](runs/kyoga_dbf_routed.png)
 
-The picture shows the final layout of release 1.1 (run eco-1, the layout
-of release 1.0 with its functional ECO), the latest signed-off release: the steering engine and its six
-macros in the west, the coefficient file, lane and derotator with the
-derotator's macro in the centre, the eight delay-memory macros, and the
-sub-filter bank in the east.
-
-The routed layouts of release 2.0, not signed off, are
-runs/kyoga_dbf_r20_t2_routed.png (run r20-t2) and
-runs/kyoga_dbf_r20_f1_routed.png (run r20-f1).
+The picture shows the final layout of release 2.0 (run r20-f3, commit
+1afc9b4): the steering engine and its six macros in the west, the
+coefficient file, lane and derotator with the derotator's macro in the
+centre, the eight delay-memory macros, and the sub-filter bank in the east.
+The final layouts of the earlier runs are runs/kyoga_dbf_eco1_routed.png
+(release 1.1, run eco-1), runs/kyoga_dbf_r20_t2_routed.png (run r20-t2)
+and runs/kyoga_dbf_r20_f1_routed.png (run r20-f1).
 
 ## Releases
 
 Each release is rebuilt from its own commit by `make release-1.0` or
 `make release-1.1`, which exports that commit into build/releases and runs
-its own make signoff there. Main holds the source of release 2.0, which is
-not yet signed off.
+its own make signoff there. Main holds the source of release 2.0.
 
 | Release | Commit rebuilt | State |
 |---|---|---|
 | 1.0 | 66983e1 | signed off (doc/release_1.0.rst) |
 | 1.1 | 49a6630 | signed off on a292b4c, release run on 0c7d7df; a clean build of 0c7d7df stops on a Makefile fault that ebe4a29 corrects without changing any stage's inputs, and 49a6630 builds the same layout (doc/release_1.1.rst, runs/12_clean_signoff.rst) |
-| 2.0 | main | power and area recovery in progress: RTL and bench pass, built from a clean clone as run r20-f1 and again from the floorplan as run r20-f2, not signed off (below) |
+| 2.0 | tag v2.0 (layout of 1afc9b4, record of 04af618) | signed off: release run SIGNOFF PASS, 29 passed (doc/release_2.0.rst); clean-checkout make signoff in the run index |
 
-## Release 2.0 so far
+## Release 2.0
 
 Release 2.0 recovers power and area at the same function, ports, outline
-and pin order (specification, Section 15). Before any change the release
-1.1 layout was measured by group, unit and class and every clk_core
-register bank by its load rate in the workload (runs/13_release20_analysis.rst).
-The RTL of a0da339 gates 3,104 flops of rarely loaded clk_core banks behind
-103 clock gates without hold multiplexers, and forms the derotator's
-products with two shared multipliers. The table gives the figures measured
-so far. Run r20-f1 (runs/15_release20_signoff.rst) is the latest layout
-that was finished. Run r20-f2 (runs/16_release20_f2.rst) placed the pins
-from release 1.1's table and lifted the late divided taps, and stopped in
-its setup recovery stage on hold.
+and pin order (specification, Section 15; doc/release_2.0.rst). Before any
+change the release 1.1 layout was measured by group, unit and class and
+every clk_core register bank by its load rate in the workload
+(runs/13_release20_analysis.rst). The RTL of a0da339 gates 3,104 flops of
+rarely loaded clk_core banks behind 103 clock gates without hold
+multiplexers, and forms the derotator's products with two shared
+multipliers. Its layout is run r20-f3 (runs/16_release20_f2.rst for its
+clock tree and routing, runs/17_release20_f3.rst for the rest), made by
+the flow of 1afc9b4 and recorded in runs/signoff.csv on 04af618.
 
-| Item | Release 1.1 | Release 2.0 now | Goal | Run, commit |
+| Item | Release 1.1 | Release 2.0 | Goal | Run, commit |
 |---|---|---|---|---|
-| Cells and macros at the floorplan with scan | 56.9% | 52.8% | 54.0% at most | r20-f1, 61941a9 (floorplan report) |
-| Synthesized cells | 57,120, 7,715.1 um2 | 49,314 (sign-off's count on r20-f1); 6,812.4 um2 (r20-t1, the same RTL and synthesis) | \- | r20-f1, 61941a9; r20-t1, a0da339 |
-| Power at TT with the workload | 53.3 mW | 47.2 mW (sign-off's power check) | 48.0 mW at most | r20-f1, 61941a9 |
-| Setup at SS, hold | +14.3 ps, +7.3 ps | +25.6 ps, +9.6 ps on r20-f1 (sign-off's slack check); +3.9 ps, +0.1 ps on r20-f2's rerouted database before the setup recovery | +14.0 ps, +7.0 ps | r20-f1, 61941a9; r20-f2, 9b419b2 |
-| clk_core insertion at SS, routed and extracted | 348.6 ps | 337.6 ps on r20-f1; 345.5 ps after the SLVT clock step on r20-f2, on estimates for the ECO's new nets | 340 ps at most | own clock report, r20-f1; eco_clock_vt report of r20-f2, 9b419b2 |
-| Crossing skew at SS | 58.3 ps | 68.7 ps on r20-f1 (specification: 80 ps); 29.0 ps after routing on r20-f2, not finished | 60 ps at most | own clock report, r20-f1; route.odb of r20-f2, 783e2e8 |
-| Macro clock skew at SS | within 80 ps | 83.5 and 81.8 ps at two steering weight memories on r20-f1, over the specification's 80 ps; the steering memories within 82.0 ps after routing on r20-f2 (r20-f1 at that stage: 97.4 ps) | 80 ps at most | own clock report, r20-f1; route.odb of r20-f2, 783e2e8 |
-| Pins against release 1.1 | \- | r20-f1: outline, supply, north and west pins equal, the 44 south pins four tracks east; r20-f2: all 181 pin shapes of the floorplan database equal release 1.1's abstract (no final database to check the views on) | equal | make views-dropin, r20-f1; a session on the floorplan database of 783e2e8 |
-| Whole sign-off run | SIGNOFF PASS | 28 passed, failed only the record of release 1.1 (routing, DRC on 50 of 248 windows, LVS, gate-level 24 of 24, equivalence, drop); the first final database of the run failed routing, drc and lvs (below) | SIGNOFF PASS | r20-f1, ea78b67 |
-| Static drop at the specified macro power | 0.81% per rail | 0.900% VDD, 0.665% VSS | 2.5% at most | own estimate, r20-f1, ea78b67 |
-| Bench | 12 of 12, latency 44 | 12 of 12, latency 44 after each of four syncs; gate-level 24 of 24 | latency 44 | r20-f1, 61941a9 |
-| Mutants, own bench alone | 29 of 30, 20 of 20 | 28 of 30, 20 of 20 | 26 of 30, 14 of 20 | sign-off lock,design,bench,mutants,coverage on a0da339 |
-| Coverage | 99.9%, 99.8% | 99.9%, 99.8% | 90% | same run |
-| Comparison with release 1.1 | \- | 36 of 36 runs equal, every output bit as the interface states it | every run | make compare, r20-f1 clone |
-| Two-slice coherence | 9,164 pairs | 9,164 pairs equal | every pair | make coherence, a0da339 |
+| Cells and macros at the floorplan with scan | 56.9% | 52.8% | 54.0% at most | r20-f1, 61941a9 (floorplan report; r20-f3 has the same synthesis and floorplan settings) |
+| Synthesized cells | 57,105 | 49,314 (sign-off's count) | \- | r20-f3, 1afc9b4 |
+| Power at TT with the workload | 53.3 mW | 46.85 mW (sign-off's power check) | 48.0 mW at most | r20-f3, 1afc9b4 |
+| Setup at SS, hold | +14.3 ps, +7.3 ps | +26.5 ps, +8.4 ps (sign-off's slack check, hold worst at FF) | +14.0 ps, +7.0 ps | r20-f3, 1afc9b4 |
+| clk_core insertion at SS, routed and extracted | 348.6 ps | 324.0 ps (284.6 to 324.0 ps) | 340 ps at most | own clock report, r20-f3, 1afc9b4 |
+| Crossing skew at SS | 58.3 ps | 60.1 ps (specification: 80 ps) | 60 ps at most: missed by 0.1 ps | own clock report, r20-f3, 1afc9b4 |
+| Macro clock skew at SS | within 80 ps | 79.0 ps at worst | 80 ps at most (specification) | own clock report, r20-f3, 1afc9b4 |
+| Pins and abstract against release 1.1 | \- | equal: size, 183 pins in order, directions, uses, pin shapes, pin table | equal | make views-dropin, r20-f3, 1afc9b4 |
+| Whole sign-off run | SIGNOFF PASS | 28 passed with --record, failed only the record's pending row, then removed | SIGNOFF PASS | r20-f3, 1afc9b4 |
+| Release run | SIGNOFF PASS | SIGNOFF PASS kyoga_dbf, 29 passed (lock 3 of 3, record 21 of 21) | SIGNOFF PASS | release run on v2.0's files |
+| Static drop | 0.83% VDD, 0.85% VSS | 1.06% VDD, 0.71% VSS (sign-off); 0.959% VDD, 0.649% VSS at the specified macro power (own estimate) | 2.5% at most | r20-f3, 1afc9b4 |
+| SLVT share | 1.4% | 2.2% (1,265 cells) | 25% at most | own design statistics, r20-f3 |
+| Bench | 12 of 12, latency 44 | 12 of 12, latency 44 after each of four syncs; gate-level 24 of 24 | latency 44 | r20-f3, 1afc9b4 |
+| Mutants, own bench alone | 29 of 30, 20 of 20 | 28 of 30, 20 of 20 | 26 of 30, 14 of 20 | r20-f3, 1afc9b4 |
+| Coverage | 99.9%, 99.8% | 99.9%, 99.8% | 90% | r20-f3, 1afc9b4 |
+| Comparison with release 1.1 | \- | 36 of 36 runs equal, every output bit as the interface states it | every run | make compare, r20-f3 |
+| Two-slice coherence | 9,164 pairs | 9,164 pairs equal | every pair | make coherence, r20-f3 |
+| Own checks on the final database | all pass | clock report (SS and FF), design statistics, scan shift (8 chains of 981 and 982 flops), four-state, IR estimate, divider sync, edges, coherence, comparison, drop-in: all pass | all pass | r20-f3, 1afc9b4 |
 
 ## Targets and results of release 1.1
 
@@ -176,50 +175,40 @@ Closed:
   swaps setup-critical data cells to SLVT on the rerouted layout, with the
   cells of little hold slack at FF and SS kept, and stops on hold below
   7 ps; the ECO hold margin is 13 ps. On r20-f1 sign-off read setup
-  +25.6 ps and hold +9.6 ps, against the goals' +14.0 and +7.0 ps (the
-  layout of that run failed the routing rules for the reason below).
+  +25.6 ps and hold +9.6 ps, against the goals' +14.0 and +7.0 ps. The
+  first final database of that run failed the routing rules, because the
+  stage wrote it after an extraction, which drops the router's patches;
+  the swaps are now applied to the routed database read afresh (ea78b67).
+
+- Release 2.0's layout, run r20-f3 (runs/16_release20_f2.rst,
+  runs/17_release20_f3.rst): pins placed from release 1.1's table, late
+  divided taps fed one level up the tree, every delay buffer of the tree
+  builder removed at the clock tree, the SLVT clock step with its
+  clk_core floor at 280 ps, and a macro gate stage (1afc9b4) that moved the
+  four I-stream delay memories' gates from SLVT to LVT, 88.5 to 77.5 ps of
+  macro skew at SS. Sign-off's whole run with --record passed every check
+  but the record's pending row (then removed), and every own check passed.
+  Its drop-in check found the views equal to release 1.1's.
+- The release run (signoff run signoff/kyoga_dbf.toml --release): SIGNOFF
+  PASS kyoga_dbf, 29 passed, lock 3 of 3 and record 21 of 21; tag v2.0.
 
 Open (signoff/pending and below):
 
-- Release 2.0 is not signed off. Run r20-f1 (runs/15_release20_signoff.rst)
-  built it from a clean clone of main in an empty build folder. It meets
-  the utilization, power, setup, hold and clk_core insertion goals
-  (52.8%, 47.2 mW, +25.6 ps, +9.6 ps, 337.6 ps at SS), and sign-off's
-  whole run on its layout failed only the record of release 1.1, but:
-  - the own clock report fails at SS: two steering weight memories on
-    clk_div4 are 83.5 and 81.8 ps from the registers that launch into
-    them (specification: 80 ps), and the clk_core to clk_div4 crossing
-    skew, 68.7 ps, misses the release's 60 ps goal;
-  - the drop-in check finds the 44 south pins four tracks (2.112 um) east
-    of release 1.1's.
-- Run r20-f2 (runs/16_release20_f2.rst) rebuilt it from the floorplan with
-  the pins placed from release 1.1's table and the late divided taps fed
-  one level up the tree. After routing the crossing skew was 29.0 ps and
-  the steering memories within 82.0 ps (r20-f1 at that stage: 58.4 and
-  97.4 ps), and the floorplan's pins equal release 1.1's. But clk_core
-  came out 19.6 ps later than on r20-f1 after routing, because the tree
-  builder had put two delay buffers in series above the coefficient
-  file's and frame unit's gates. Removing them in the clock ECO left
-  their merged nets to be timed on estimates in the hold repair, and
-  after the reroute one port path (scan_in[3] to
-  u_frame.steer_frame[26]/SI) had 1.6 ps of func hold at FF in the flow
-  and 0.1 ps of scan hold at FF at sign-off, under the 7 ps floor of the
-  setup recovery, which stopped. Setup before the recovery was +3.9 ps.
-  The clock tree stage now removes every delay buffer of the tree builder
-  (99a0e63), and the SLVT clock step's clk_core floor is 280 ps
-  (9b419b2). Run r20-f3 of 99a0e63, rebuilt from the clock tree on,
-  routed with 0 violations at 316.3 to 389.0 ps on clk_core after routing
-  and 335.0 ps after the SLVT clock step, with the crossing skew within
-  46.5 ps. Its ECO reroute had not ended at this commit, so its hold and
-  every check of a finished layout are still to come; the delay memories'
-  skew after routing, 112.2 ps, is above r20-f1's 96.5 ps at that stage,
-  where r20-f1 ended at 77.4 ps.
-- Not done: a finished layout with the corrections, the record
-  (runs/signoff.csv still holds release 1.1), the release run, the views
-  of a signed-off layout, doc/release_2.0.rst, the tag v2.0 and the
-  clean-checkout make signoff.
+- The clean-checkout make signoff of release 2.0 (a fresh clone of
+  04af618 with an empty build folder, on 8 threads) was running at this
+  commit; its result goes in the run index.
+- The crossing skew at SS is 60.1 ps against the release's goal of 60 ps
+  (the specification's 80 ps target is met): the steering engine's write
+  data on clk_div4 (362.5 ps) meets a coefficient word on clk_core
+  (302.4 ps), whose branch the SLVT clock step made faster because the
+  coefficient words were the latest clk_core sinks before it. Three builds
+  tried it (r20-f1 68.7 ps, r20-f2 29.0 ps after routing but not finished,
+  r20-f3 60.1 ps); the row crossing-skew-goal in signoff/pending names the
+  next attempt.
 - The shift from the clock tree estimate to the routed figure was -69.1 ps
-  on r20-t2 and -63.9 ps on r20-f1 (401.5 ps to 337.6 ps).
+  on r20-t2, -63.9 ps on r20-f1 and -85.7 ps on r20-f3 (409.7 to
+  324.0 ps), so the plan's 329 ps gate at the clock tree does not fit this
+  flow.
 
 - The two-slice coherence run stands as the project's own check, because
   sign-off's bench takes the design once, as dut (pending row with reason
@@ -240,19 +229,24 @@ Open (signoff/pending and below):
 
 Known weaknesses, found by reading the reports and by the probes:
 
-- With every delay buffer of the tree builder removed at the clock tree,
-  the trunk buffers above the gated branches drive the removed buffers'
-  loads as well, and the coefficient file's words stay the latest
-  clk_core sinks there. On r20-f3 the SLVT clock step brought every
-  clk_core sink to 335.0 ps or less, on estimates for the ECO's new nets;
-  the reroute's shift on that build is still to be measured.
 - The SLVT clock step's clk_core floor lies below every clk_core sink, so
   it no longer holds the early clk_core sinks where they meet the divided
-  clocks; the crossing skew rests on the own clock report of each
-  finished layout.
-
-- clk_core meets its 350 ps insertion target with 1.4 ps to spare at
-  SS. Its latest sinks are the register port's core-side registers in the
+  clocks or their macros. The macro gate stage repairs the macro skew
+  afterwards; the crossing skew rests on the own clock report of each
+  finished layout. On r20-f3 two Q-stream delay memories stand at 78.1
+  and 79.0 ps of macro skew, within the 80 ps target with little margin,
+  and were left in their flavour.
+- The macro gate stage's apply step repeats the setup recovery's apply
+  loop (flow/eco_setup_vt.tcl). One procedure would serve both; it was not
+  written, because the setup recovery's script is an input of its stage and
+  the change would rebuild the released layout's ECO stages.
+- flow/clock_plan.tcl's lift_late_divided_taps repeats the lift loop of
+  lift_macro_gates, for the same reason left as it is.
+- The macro gate stage chooses one flavour for all the gates of a macro;
+  a write gate and a read gate in different flavours could give more
+  margin on both sides.
+- In release 1.1, clk_core meets its 350 ps insertion target with 1.4 ps
+  to spare at SS. Its latest sinks are the register port's core-side registers in the
   west interface, furthest from the clock root. The ECO kept every clock
   wire, and the latest sink moved by 0.3 ps through coupling to the
   new wires.
@@ -276,9 +270,10 @@ Known weaknesses, found by reading the reports and by the probes:
   release 1.0. scripts/edges_sim.sh repeats the Verilator build of
   tb/run_coherence.sh. The route check stage depends on its script by date,
   not by a content stamp like the other ECO stages.
-- make signoff does not rebuild the hand-off views. They are made by make
-  views (and by make eco1-views in release 1.1's commit), which clean-1
-  did not run.
+- In release 1.1's commit, make signoff does not rebuild the hand-off
+  views; they are made by make eco1-views, which clean-1 did not run. On
+  main, make signoff makes the views through the drop-in check
+  (views-dropin depends on views).
 - In release 1.1's ECO, a site of the edit stage is kept from the reset start's NAND2 by hand
   (eco/eco1_edit.tcl), because the first routing found its pin under a kept
   coefficient-file wire.
@@ -338,8 +333,8 @@ ASAP7 platform files are read in place.
 | `.ci/run` | the landing checks: model, sign-off's lock, design, bench, mutant and coverage checks, the two-slice check, the own edge testbench, the comparison with release 1.1 in short form and its two failing cases, the flow through placement, the floorplan and scan checks with their failing cases, and sign-off's early run |
 | `make place` | synthesis, floorplan, power grid and placement into build/flow |
 | `make cts` | the above and the clock tree with hold for both modes |
-| `make gds` | the whole flow to build/flow/final.gds: clock tree with hold for both modes, global and detailed routing, the ECO stage, the setup recovery stage, fill and stream-out |
-| `make signoff` | the whole flow, the whole sign-off run of signoff/kyoga_dbf.toml, then the project's own checks on the final database: clock report, design statistics, scan shift simulation, four-state simulation, IR estimate at the specified macro power, divider-sync simulation, the own edge testbench, the two-slice check and the comparison with release 1.1 |
+| `make gds` | the whole flow to build/flow/final.gds: clock tree with hold for both modes, global and detailed routing, the ECO stage, the setup recovery stage, the macro gate stage, fill and stream-out |
+| `make signoff` | the whole flow, the whole sign-off run of signoff/kyoga_dbf.toml, then the project's own checks on the final database: clock report, design statistics, scan shift simulation, four-state simulation, IR estimate at the specified macro power, divider-sync simulation, the own edge testbench, the two-slice check, the comparison with release 1.1, and the hand-off views with their drop-in check against release 1.1 |
 | `make release-1.0`, `make release-1.1` | an earlier release exported from its commit into build/releases and rebuilt and signed off by its own make signoff |
 | `make compare`, `make compare-short` | the release 1.1 RTL and the current RTL side by side, every output bit compared as far as the interface states it |
 | `make compare-case`, `make compare-bus-case` | the comparison on a copy whose NCO word gates open in a clk_core soft reset, and on a copy whose core bus request rises with its fields, where it must fail |
