@@ -197,6 +197,9 @@ Open (signoff/pending and below):
 - The clean-checkout make signoff of release 2.0 (a fresh clone of
   04af618 with an empty build folder, on 8 threads) was running at this
   commit; its result goes in the run index.
+- make release-1.0 and make release-1.1 have not been run yet: each
+  rebuilds a whole layout, and the machine's memory holds one detailed
+  routing at a time beside the other runs.
 - The crossing skew at SS is 60.1 ps against the release's goal of 60 ps
   (the specification's 80 ps target is met): the steering engine's write
   data on clk_div4 (362.5 ps) meets a coefficient word on clk_core
