@@ -92,8 +92,10 @@ one pending row), judged that database and ended with:
     PASS  record       21 of 21 items passed, 0 s
     SIGNOFF PASS kyoga_dbf: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-The clean-checkout make signoff is recorded in the run index
-(runs/index.rst) with its commit.
+One make signoff from a clean checkout of 04af618 with an empty build
+folder (run clean-2, runs/18_clean_signoff_r20.rst) rebuilt the layout with
+the same final DEF and netlists byte for byte, gave SIGNOFF PASS kyoga_dbf
+with 29 checks passed, and passed every own check, in 3 h 22 min.
 
 5. Main figures
 ===============

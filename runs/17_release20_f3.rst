@@ -181,9 +181,12 @@ estimates and 324.0 ps on the final layout, a shift of -85.7 ps (r20-f1:
 -63.9 ps). The SLVT clock step and the delay buffers' removal make part of
 it (389.0 ps after routing, before the ECO).
 
-Not run here
-------------
+Release run
+-----------
 
-The release run and the clean-checkout make signoff are recorded in the
-run index. The views were written by make views in the working checkout;
-make signoff runs the drop-in check on them.
+signoff run signoff/kyoga_dbf.toml --release -j 6 on the tree of commit
+b35eafc (the record of 04af618 and documents) gave SIGNOFF PASS
+kyoga_dbf, 29 passed, with lock 3 of 3 and record 21 of 21. The clean-
+checkout make signoff is run 18 (runs/18_clean_signoff_r20.rst). The views
+were written by make views in the working checkout; make signoff writes
+them again through the drop-in check.

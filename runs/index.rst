@@ -42,6 +42,7 @@ r20-f2, clock tree          783e2e8  clock tree  +4.2     0.0      -13.5 FF  not
 r20-f2, rerouted ECO        9b419b2  ECO         +3.9     0.0      +0.1 FF   0          0      \-          16_release20_f2.rst
 r20-f3, routed              99a0e63  route       +5.0     0.0      -13.5 FF  0          0      \-          16_release20_f2.rst
 r20-f3, macro gates         1afc9b4  sign-off    +26.5    0.0      +8.4 FF   0          0      8226        17_release20_f3.rst
+clean-2, make signoff       04af618  sign-off    +26.5    0.0      +8.4 FF   0          0      8226        18_clean_signoff_r20.rst
 =========================== ======== =========== ======== ======== ========= ========== ====== =========== =======================
 
 From full-1 on, WNS, TNS and hold are sign-off's figures on the extracted
@@ -96,4 +97,6 @@ hold fell below the release's goal. The first r20-f3 row gives the flow's
 setup after global routing, the hold at placement (the placement of r20-f2)
 and the router's count; the second gives sign-off's whole run with --record
 on its final database after the macro gate stage of 1afc9b4, whose only
-failure was the pending row of the record, then removed.
+failure was the pending row of the record, then removed. Run clean-2 is one
+make signoff of release 2.0 from a clean clone of 04af618, which gave
+SIGNOFF PASS with every own check passing and the same final DEF.

@@ -32,7 +32,7 @@ its own make signoff there. Main holds the source of release 2.0.
 |---|---|---|
 | 1.0 | 66983e1 | signed off (doc/release_1.0.rst) |
 | 1.1 | 49a6630 | signed off on a292b4c, release run on 0c7d7df; a clean build of 0c7d7df stops on a Makefile fault that ebe4a29 corrects without changing any stage's inputs, and 49a6630 builds the same layout (doc/release_1.1.rst, runs/12_clean_signoff.rst) |
-| 2.0 | tag v2.0 (layout of 1afc9b4, record of 04af618) | signed off: release run SIGNOFF PASS, 29 passed (doc/release_2.0.rst); clean-checkout make signoff in the run index |
+| 2.0 | tag v2.0 (layout of 1afc9b4, record of 04af618) | signed off: release run SIGNOFF PASS, 29 passed; clean-checkout make signoff SIGNOFF PASS with every own check (run clean-2 on 04af618; doc/release_2.0.rst) |
 
 ## Release 2.0
 
@@ -59,6 +59,7 @@ the flow of 1afc9b4 and recorded in runs/signoff.csv on 04af618.
 | Pins and abstract against release 1.1 | \- | equal: size, 183 pins in order, directions, uses, pin shapes, pin table | equal | make views-dropin, r20-f3, 1afc9b4 |
 | Whole sign-off run | SIGNOFF PASS | 28 passed with --record, failed only the record's pending row, then removed | SIGNOFF PASS | r20-f3, 1afc9b4 |
 | Release run | SIGNOFF PASS | SIGNOFF PASS kyoga_dbf, 29 passed (lock 3 of 3, record 21 of 21) | SIGNOFF PASS | release run on v2.0's files |
+| make signoff from a clean checkout | SIGNOFF PASS, every own check (clean-1) | SIGNOFF PASS kyoga_dbf, 29 passed, every own check passed, 3 h 22 min | the same | clean-2, 04af618 |
 | Static drop | 0.83% VDD, 0.85% VSS | 1.06% VDD, 0.71% VSS (sign-off); 0.959% VDD, 0.649% VSS at the specified macro power (own estimate) | 2.5% at most | r20-f3, 1afc9b4 |
 | SLVT share | 1.4% | 2.2% (1,265 cells) | 25% at most | own design statistics, r20-f3 |
 | Bench | 12 of 12, latency 44 | 12 of 12, latency 44 after each of four syncs; gate-level 24 of 24 | latency 44 | r20-f3, 1afc9b4 |
@@ -191,12 +192,14 @@ Closed:
   Its drop-in check found the views equal to release 1.1's.
 - The release run (signoff run signoff/kyoga_dbf.toml --release): SIGNOFF
   PASS kyoga_dbf, 29 passed, lock 3 of 3 and record 21 of 21; tag v2.0.
+- make signoff of release 2.0 from a clean checkout (run clean-2 on
+  04af618, runs/18_clean_signoff_r20.rst): SIGNOFF PASS kyoga_dbf, 29
+  passed, and every own check passing, in one run of 3 h 22 min, with the
+  same synthesized netlist, final DEF and netlists byte for byte and a GDS
+  equal by LayoutDiff.
 
 Open (signoff/pending and below):
 
-- The clean-checkout make signoff of release 2.0 (a fresh clone of
-  04af618 with an empty build folder, on 8 threads) was running at this
-  commit; its result goes in the run index.
 - make release-1.0 and make release-1.1 have not been run yet: each
   rebuilds a whole layout, and the machine's memory holds one detailed
   routing at a time beside the other runs.
