@@ -10,7 +10,8 @@ per aircraft and frame to the combiner. A 32-bit frame number, loaded at a
 divider sync, lets every slice of a unit apply enables, NCO phases and
 steering in the same frame. The block is implemented flat in ASAP7 at a
 1.125 GHz core clock, with clk_div2 and clk_div4 made on the block, 15 SRAM
-macros behind clock gates of their own and about 57,000 cells.
+macros behind clock gates of their own and 49,314 cells at synthesis in
+release 2.0 (57,105 in release 1.1).
 
 ![Routed layout](runs/kyoga_dbf_routed.png)
 
