@@ -135,10 +135,10 @@ $(STAMPS)/eco_route: FORCE
 	$(call stamp,flow/eco_route.tcl flow/common.tcl,$(OPENROAD) -version; $(call settings,Design and kit|Routing))
 
 $(STAMPS)/eco_setup_vt: FORCE
-	$(call stamp,flow/eco_setup_vt.tcl flow/extract.tcl flow/common.tcl constraints/$(DESIGN).func.sdc constraints/$(DESIGN).scan.sdc,$(OPENROAD) -version; $(call settings,Design and kit|Setup recovery))
+	$(call stamp,flow/eco_setup_vt.tcl flow/swap_list.tcl flow/extract.tcl flow/common.tcl constraints/$(DESIGN).func.sdc constraints/$(DESIGN).scan.sdc,$(OPENROAD) -version; $(call settings,Design and kit|Setup recovery))
 
 $(STAMPS)/eco_macro_gate: FORCE
-	$(call stamp,flow/eco_macro_gate.tcl flow/macro_skew.tcl flow/clock_plan.tcl flow/eco_setup_vt.tcl flow/extract.tcl flow/common.tcl constraints/$(DESIGN).func.sdc constraints/$(DESIGN).scan.sdc,$(OPENROAD) -version; $(call settings,Design and kit|Setup recovery|Macro gates))
+	$(call stamp,flow/eco_macro_gate.tcl flow/macro_skew.tcl flow/clock_plan.tcl flow/eco_setup_vt.tcl flow/swap_list.tcl flow/extract.tcl flow/common.tcl constraints/$(DESIGN).func.sdc constraints/$(DESIGN).scan.sdc,$(OPENROAD) -version; $(call settings,Design and kit|Setup recovery|Macro gates))
 
 $(STAMPS)/finish: FORCE
 	$(call stamp,flow/finish.tcl flow/extract.tcl flow/common.tcl constraints/$(DESIGN).func.sdc,$(OPENROAD) -version; $(call settings,Design and kit|Placement|Finish))

@@ -27,6 +27,7 @@
 
 source flow/common.tcl
 source flow/extract.tcl
+source flow/swap_list.tcl
 
 set step   $::env(SETUP_VT_STEP)
 set swap_list $flow_dir/reports/eco_setup_vt_swaps.txt
@@ -37,24 +38,7 @@ set swap_list $flow_dir/reports/eco_setup_vt_swaps.txt
 
 if {$step eq "apply"} {
     read_db $flow_dir/eco.odb
-    set db    [ord::get_db]
-    set block [ord::get_db_block]
-    set applied 0
-    set stream [open $swap_list]
-    foreach line [split [read $stream] \n] {
-        if {![llength $line]} continue
-        lassign $line name master
-        set inst [$block findInst [string map {\\ {}} $name]]
-        set twin [$db findMaster $master]
-        if {$inst eq "NULL" || $twin eq "NULL"} {
-            error "no instance $name or master $master"
-        }
-        if {![$inst swapMaster $twin]} {
-            error "$name could not take $master"
-        }
-        incr applied
-    }
-    close $stream
+    set applied [apply_swap_list $swap_list]
     puts "eco_setup_vt: $applied cells swapped"
     write_db $flow_dir/eco_setup_vt.odb
     exit

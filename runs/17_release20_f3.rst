@@ -190,3 +190,29 @@ kyoga_dbf, 29 passed, with lock 3 of 3 and record 21 of 21. The clean-
 checkout make signoff is run 18 (runs/18_clean_signoff_r20.rst). The views
 were written by make views in the working checkout; make signoff writes
 them again through the drop-in check.
+
+Shared swap list and the setup recovery's failing case
+------------------------------------------------------
+
+After the release run, the apply steps of the setup recovery and of the
+macro gate stage, which repeated one loop, were joined in one procedure
+(flow/swap_list.tcl). make eco-setup-vt-case then stopped before its
+check, with "no instance clkbuf_0_u_mac_lane.g_pending[2].pending_clock[1]":
+the hold list of r20-f3 holds clock buffers that the tree builder named
+after nets, whose database names keep escaped brackets, and the case
+looked names up with the escapes removed. The shared lookup tries each
+name plain, as listed, and with its brackets escaped, and the case uses
+it. make gds rebuilt the setup recovery, the macro gate stage and the
+finish with each change; the results are given below.
+
+::
+
+    rebuild with the shared procedure and lookup   final.def, final.v, final_pg.v equal byte for byte
+                                                   to those of 1afc9b4; swap lists equal (50 and 8)
+    make eco-setup-vt-case                         6,049 cells to SLVT; "func mode at ff has -5.8 ps
+                                                   of hold at u_steering.update_number[13]_reg/D,
+                                                   below the floor of 7.0 ps": fails on its floor,
+                                                   as it must
+
+The sign-off runs above were not repeated on the rebuilt database, whose
+DEF and netlists are those that they judged.

@@ -7,6 +7,7 @@
 # so the stage's hold check at FF must then stop below its floor.
 
 source flow/settings.tcl
+source flow/swap_list.tcl
 
 set output $flow_dir/tests/hold_critical_swap.odb
 
@@ -17,7 +18,7 @@ set swapped 0
 set stream [open $flow_dir/reports/eco_setup_vt_hold_func_ff.txt]
 foreach line [split [read $stream] \n] {
     if {![llength $line]} continue
-    set inst [$block findInst [string map {\\ {}} [lindex $line 0]]]
+    set inst [find_listed_inst $block [lindex $line 0]]
     if {$inst eq "NULL"} {
         error "no instance [lindex $line 0]"
     }

@@ -243,10 +243,12 @@ Known weaknesses, found by reading the reports and by the probes:
   finished layout. On r20-f3 two Q-stream delay memories stand at 78.1
   and 79.0 ps of macro skew, within the 80 ps target with little margin,
   and were left in their flavour.
-- The macro gate stage's apply step repeats the setup recovery's apply
-  loop (flow/eco_setup_vt.tcl). One procedure would serve both; it was not
-  written, because the setup recovery's script is an input of its stage and
-  the change would rebuild the released layout's ECO stages.
+- The macro gate stage repairs the macro skew after its cause: the SLVT
+  clock step swapped the delay memories' gates to SLVT in its first round,
+  when their macros were over the 335 ps limit, and then the trunk above
+  them. A step that left a macro's gates alone once its skew to its
+  registers would pass the target would fix it where it arises; it needs
+  the ECO stages rebuilt and was not made.
 - flow/clock_plan.tcl's lift_late_divided_taps repeats the lift loop of
   lift_macro_gates, for the same reason left as it is.
 - The macro gate stage chooses one flavour for all the gates of a macro;
@@ -296,7 +298,8 @@ Known weaknesses, found by reading the reports and by the probes:
   serve both.
 - flow/eco_clock.tcl, flow/eco_clock_vt.tcl and flow/eco.tcl open their
   sessions with the same seven lines (database, views, constraints, wire
-  models, propagated clocks). One procedure in flow/common.tcl would serve
+  models, propagated clocks), and flow/eco_setup_vt.tcl and
+  flow/eco_macro_gate.tcl with six of them. One procedure in flow/common.tcl would serve
   all three; it was not written after the release, because common.tcl is
   an input of every stage and the change would rebuild the released layout.
 - tb/run_coherence.sh repeats run_bench.sh's RTL list and Verilator
@@ -319,9 +322,18 @@ Known weaknesses, found by reading the reports and by the probes:
   corrected (5c1f8d8) it passed on the final database of ea78b67.
 - The setup recovery's Makefile rule runs its steps in one nested loop
   that skips the swap and apply steps outside func at SS; an explicit
-  sequence would read more plainly. Its apply step repeats the swap loop
-  of tests/cases/hold_critical_swap.tcl. Neither was changed, because a
-  rewrite could not be run before the stage's results were landed.
+  sequence would read more plainly; it was not changed, because a rewrite
+  could not be run before the stage's results were landed. The setup
+  recovery and the macro gate stage apply their swap lists through one
+  procedure (flow/swap_list.tcl), and tests/cases/hold_critical_swap.tcl
+  finds its instances through it too, but keeps its own swap loop, since it
+  swaps each listed cell to its SLVT twin rather than to a listed master.
+- make eco-setup-vt-case stopped on r20-f3 before its check, on a name
+  lookup: the hold list holds clock buffers whose database names keep
+  escaped brackets (clkbuf_0_u_mac_lane.g_pending\[2\]...), which the
+  case and the apply steps looked up with the escapes removed. The shared
+  lookup tries the name plain, as listed and escaped; the apply steps found
+  every name of their lists before and after.
 - The probes that found the setup recovery's routing faults (a database
   read and written alone, and one written after an extraction) were run
   from scripts outside the repository, which were not kept; runs/15 gives
