@@ -33,7 +33,7 @@ its own make signoff there. Main holds the source of release 2.0.
 |---|---|---|
 | 1.0 | 66983e1 | signed off (doc/release_1.0.rst) |
 | 1.1 | 49a6630 | signed off on a292b4c, release run on 0c7d7df; a clean build of 0c7d7df stops on a Makefile fault that ebe4a29 corrects without changing any stage's inputs, and 49a6630 builds the same layout (doc/release_1.1.rst, runs/12_clean_signoff.rst) |
-| 2.0 | tag v2.0 (layout of 1afc9b4, record of 04af618) | signed off: release run SIGNOFF PASS, 29 passed; clean-checkout make signoff SIGNOFF PASS with every own check (run clean-2 on 04af618; doc/release_2.0.rst) |
+| 2.0 | tag v2.0 on a596531 (layout of 1afc9b4, record of 04af618); main from d49870c applies swap lists through one procedure and rebuilds the same final DEF and netlists byte for byte | signed off: release run SIGNOFF PASS, 29 passed; clean-checkout make signoff SIGNOFF PASS with every own check (run clean-2 on 04af618; doc/release_2.0.rst) |
 
 ## Release 2.0
 
