@@ -62,7 +62,7 @@
       "+test=collisions",
       "+test=steering,reload_update",
       "+test=frame_control",
-      "+test=fresh,steer_words,registers,steer_limits",
+      "+test=fresh,steer_words,registers,steer_limits,reset_pulse",
       "+test=scan_reset,scan_soft_reset,scan_hold,scan_pulse"
     ],
     "timescale": "1ns/1ps"

@@ -88,19 +88,27 @@ reason = "scan_out is defined only in scan mode, where every domain shifts on cl
 scheme = "reset"
 from   = ["rst_n"]
 modes  = ["func"]
-reason = "the asynchronous reset is released through one reset synchronizer per clock domain"
+reason = "the asynchronous reset is released through one reset synchronizer per clock domain, and through two more, fed by the clk_reg synchronizer, at the clk_core and clk_div4 ends of the register handshake"
+
+# The clk_reg synchronizer's output holds the far ends of the register
+# handshake in reset until the clk_reg end has been reset
+[[crossing]]
+scheme = "reset"
+from   = ["u_clocks.u_rst_reg.u_stage2"]
+modes  = ["func"]
+reason = "the released clk_reg reset reaches only the two reset synchronizers of the register handshake's clk_core and clk_div4 ends, which release their domains two of their own edges after it (specification, Section 5.2)"
 
 [[crossing]]
 scheme = "qualified"
 from   = ["u_regs.held_addr[*]_reg", "u_regs.held_we_reg", "u_regs.held_wdata[*]_reg"]
 to     = ["u_regs.cbus_addr[*]_reg", "u_regs.sbus_addr[*]_reg", "u_regs.cbus_we_reg", "u_regs.sbus_we_reg", "u_regs.cbus_wdata[*]_reg", "u_regs.sbus_wdata[*]_reg"]
-reason = "request fields are held in clk_reg from the request toggle until the acknowledge returns, and are loaded in the destination domain only on the synchronized request toggle"
+reason = "request fields are held in clk_reg from the request toggle until the acknowledge returns, and are loaded in the destination domain only on the synchronized request toggle. That end of the handshake leaves rst_n only after the clk_reg end has been reset and its synchronizer has flushed, so every toggle it sees is a request made since the reset"
 
 [[crossing]]
 scheme = "qualified"
 from   = ["u_regs.core_rdata_hold[*]_reg", "u_regs.steer_rdata_hold[*]_reg"]
 to     = ["u_regs.reg_rdata[*]_reg"]
-reason = "read data are held in the source domain before its acknowledge toggles, and clk_reg loads them only on the synchronized acknowledge"
+reason = "read data are held in the source domain before its acknowledge toggles, and clk_reg loads them only on the synchronized acknowledge of a request made since the last reset of both ends"
 
 # ----------------------------------------------------------------------------
 # Extra benches
