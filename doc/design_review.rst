@@ -15,7 +15,8 @@ specification carries the fix. A second review of the plan added cases S1 to
 S5. The changes after RTL freeze were reviewed in the same way, with cases R1
 to R5. After release 1.0 its RTL was probed against the specification, which
 gave cases P1 to P4, and the plan of the release 1.1 ECO was reviewed, which
-gave cases E1 to E5. The last column names the test or run that covers each finding, and
+gave cases E1 to E5. A probe of the register port across rst_n gave case
+H1. The last column names the test or run that covers each finding, and
 its state is given in the README.
 
 1. Ordinary operation
@@ -553,3 +554,37 @@ the sign-off command's rules, the locked limits of both grades and release
      - make views and the drop-in check (make views-dropin), with its
        failing case for constraints in which only the clock changed (make
        views-dropin-sdc-case, in CI)
+
+8. Probe of the register port across rst_n
+===========================================
+
+The register port was probed with rst_n pulses shorter than a clk_reg
+cycle, which no document forbids. The table lists the case. Release 3.0
+carries the fix (specification, Section 5.2).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - H1
+     - A rst_n pulse of 2.5 ns that held no rising clk_reg edge reset the
+       clk_core and clk_div4 ends of the handshake two of their edges after
+       it ended, while the clk_reg end and the request synchronizers kept
+       their state until the next clk_reg edge. After an odd number of
+       accesses the far end took the stale toggle as a request and carried
+       out the last access again (ACTIVATE_FRAME read back its written
+       value), and after a read whose held address lay outside its space it
+       never acknowledged again, so the port hung.
+     - serious
+     - The far ends are reset through synchronizers of their own, fed by the
+       clk_reg reset synchronizer, so they leave the reset two of their own
+       edges after the clk_reg end and after their request synchronizers
+       have flushed.
+     - bench run reset_pulse (2.5 and 6 ns pulses, 1 and 300 ps after a
+       clk_reg edge, after one to three writes in each space and after a
+       read in each), in the bench check of both sign-off configurations

@@ -65,12 +65,16 @@ phase.
 2. Resets
 =========
 
-rst_n is asserted asynchronously and released through one reset
-synchronizer per clock domain, so the chip may release it at any time.
-During rst_n the dividers stop. After rst_n the block is not aligned, takes
-no north beat and sends no valid sum until the first div_sync pulse. Every
-register returns to its reset value, and the frame number must be loaded
-again (Section 3).
+rst_n is asserted asynchronously and released through one reset synchronizer
+per clock domain, so the chip may release it at any time. A pulse of any
+width resets the whole block, the register port included, and the port's
+clk_core and clk_div4 ends leave the reset only after its clk_reg end
+(Kyoga-DBF specification, Section 5.2). The controller lowers reg_req during
+rst_n, because a request still up when the clk_reg reset ends is served as a
+new access. During rst_n the dividers stop. After rst_n the block is not
+aligned, takes no north beat and sends no valid sum until the first div_sync
+pulse. Every register returns to its reset value, and the frame number must
+be loaded again (Section 3).
 
 Each of clk_core, clk_div2 and clk_div4 can be reset alone by a
 self-clearing pulse from SOFT_RESET, which lasts 16 cycles of its domain. A
@@ -87,7 +91,9 @@ Step   Action
 ====== ==================================================================
 1      Start clk_core and clk_reg with rst_n asserted, then release it;
        each domain's synchronizer releases its reset on its own clock
-2      Send div_sync; wait until CLOCK_STATUS.aligned reads 1
+2      Send div_sync at the fourth core edge after rst_n rises or later,
+       since an earlier pulse may be ignored; wait until
+       CLOCK_STATUS.aligned reads 1
 3      Load the tables and configuration registers
 4      Arm and load the frame number (Section 3)
 5      Push the first waypoints and activate the aircraft at a frame

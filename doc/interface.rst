@@ -109,8 +109,12 @@ the antenna number. smp_data carries one complex sample, two's complement with
 Beats are taken only while the block is aligned (Section 1.6), is out of reset
 in both clk_core and clk_div4, and has seen a frame strobe since it became
 aligned. The first strobe after alignment makes its beat antenna 0 of the
-first frame. The rules for a misplaced or missing strobe and a disagreeing
-smp_ant are in Section 1.7.
+first frame. The block becomes aligned at the first clk_div4 edge after the
+core edge that samples the aligning div_sync pulse, and the beat captured
+there is the first that can be taken. A beat captured at the sampling edge
+itself, which is a clk_div4 edge when that pulse is in phase, is not taken,
+even with the strobe. The rules for a misplaced or missing strobe and a
+disagreeing smp_ant are in Section 1.7.
 
 1.4 South interface
 -------------------
@@ -138,6 +142,13 @@ cmb_valid is high only for a sum that meets every rule of the specification,
 Section 6. It is low during and after rst_n, and during a clk_div2 reset it
 is forced low without waiting for a clk_div2 edge.
 
+A clk_core soft reset starts at a clk_div2 edge (specification, Section
+14.2), and a sum that the port takes at that edge leaves with cmb_valid low.
+The slots after that edge hold no sum until sums reach the port again, 6 to
+14 core cycles after the reset ends, or later if a divider hold falls in
+between. In those slots cmb_valid is low and cmb_tag, cmb_i and cmb_q keep
+their last values.
+
 1.5 Register port
 -----------------
 
@@ -145,14 +156,44 @@ The register port uses a four-phase handshake on clk_reg. The controller
 raises reg_req with reg_we, reg_addr and reg_wdata stable, and holds them
 until it sees reg_ack. The block raises reg_ack when the access has taken
 effect, with reg_rdata valid for a read, and holds it until reg_req falls.
-reg_ack then falls in a later cycle, and reg_rdata returns to zero. The
-controller can raise reg_req again one cycle after it sees reg_ack low.
+reg_ack then falls in a later cycle. reg_rdata is zero whenever reg_ack is
+low, and also while it is high for a write. The controller can raise
+reg_req again one cycle after it sees reg_ack low.
 
 An access to an address in the clk_core or clk_div4 space crosses into that
-domain through a handshake, and takes about 10 clk_reg cycles. An access to a
-domain that is in reset waits until the reset ends and then completes, so
-the port never hangs. While clk_reg itself is in reset, reg_ack stays low and
-requests wait. Accesses are taken one at a time in the order they are made.
+domain through a toggle handshake. The table gives the access time in
+clk_reg cycles, from the edge at which the block first samples reg_req high
+to the edge at which it raises reg_ack.
+
+============== ============== ============== ================================
+Space          Grade 1125     Grade 1250     Condition
+============== ============== ============== ================================
+clk_reg        0              0              every access, and every access
+                                             to an unmapped address
+clk_core       3 to 4         3 to 4         every access, one cycle more if
+                                             a divider hold falls in it
+clk_div4       4 to 6         4 to 6         no steering update met
+clk_div4       at most 17     at most 15     a steering update due or
+                                             running (STEER_STATUS excepted)
+============== ============== ============== ================================
+
+Each two-flop synchronizer shows a toggle at the second or third edge of its
+clock after the toggle is launched, and reg_ack rises at the next clk_reg
+edge. An access to the clk_core space launches its acknowledge toggle at the
+sixth to ninth core edge after the sampling edge, within 8.0 ns at grade
+1125, and reg_ack rises at the third or fourth clk_reg edge. One to the
+clk_div4 space launches it at the sixth to eighth clk_div4 edge, after
+17.8 ns and within 28.4 ns at grade 1125, and reg_ack rises at the fourth
+to sixth clk_reg edge. A steering access other than STEER_STATUS that meets
+an update waits up to 29 clk_div4 cycles more (specification, Section 7.3),
+103.1 ns at grade 1125 and 92.8 ns at grade 1250.
+
+An access to a domain that is in reset waits until the reset ends and then
+completes, so the port never hangs, and that wait adds to the table. While
+clk_reg itself is in reset, reg_ack stays low and requests wait. A request
+that is up when the clk_reg reset ends is served as a new access, even if
+its reg_ack was seen before rst_n. The controller therefore lowers reg_req
+during rst_n. Accesses are taken one at a time in the order they are made.
 
 A write to an unmapped address is acknowledged and has no effect. A read of
 an unmapped address returns zero. Reserved bits read as zero.
@@ -162,12 +203,13 @@ an unmapped address returns zero. Reserved bits read as zero.
 
 div_sync is a pulse of one core cycle that the chip sends to every slice. It is
 in phase when it is high at the clk_core edge at which clk_div4 rises. An
-in-phase pulse changes nothing. The first pulse after rst_n aligns the
-dividers and sets CLOCK_STATUS.aligned. A later pulse that is out of phase
-stretches the divided clocks, never shortens them, sets
-CLOCK_STATUS.sync_error, and restarts the good-frame count (specification,
-Section 4.3). Until the block is aligned no beat is taken and cmb_valid is
-low.
+in-phase pulse changes nothing. A pulse sampled at one of the first three
+core edges after rst_n rises may be ignored, and one sampled at a later edge
+is taken. The first pulse taken after rst_n aligns the dividers and sets
+CLOCK_STATUS.aligned. A later pulse that is out of phase stretches the
+divided clocks, never shortens them, sets CLOCK_STATUS.sync_error, and
+restarts the good-frame count (specification, Sections 4.2 and 6.3). Until the block
+is aligned no beat is taken and cmb_valid is low.
 
 smp_phase is high in the core cycle that ends with a rising edge of
 clk_div4, and cmb_phase in the core cycle that ends with a rising edge of
@@ -437,7 +479,8 @@ access to a domain in reset     The access waits until the reset ends, then
                                 completes and takes effect once. A read of
                                 SOFT_RESET therefore never sees bit 0 set.
 rst_n during a soft reset       The soft reset ends with the hard reset.
-SOFT_RESET write during that    The running reset ends first; the write then
-domain's soft reset             starts a new one.
+SOFT_RESET write during a soft  The write waits until no domain that it names
+reset                           is in reset, and then starts a reset of each
+                                of them.
 two register requests           Impossible: one access is open at a time.
 =============================== ================================================
