@@ -50,6 +50,9 @@ r30-f1, placement           3ad0e6f  placement   +1.8     0.0      -9.6 FF   not
 r30-f1, clock tree          3ad0e6f  clock tree  +1.9     0.0      +7.6 SS   not routed \-     \-          21_release30_trials.rst
 r30-f1, global route        3ad0e6f  global      -16.8    -16.8    +10.2 SS  0          \-     \-          21_release30_trials.rst
 r30-f1, final               3ad0e6f  sign-off    +11.6    0.0      +8.8      0          0      8416        21_release30_trials.rst
+r30-f3, placement           62fd33a  placement   +2.0     0.0      -10.1 FF  not routed \-     \-          22_reset_handshake.rst
+r30-f3, global route        62fd33a  global      +1.7     0.0      +11.8 SS  0          \-     \-          22_reset_handshake.rst
+r30-f3, final               62fd33a  sign-off    +16.0    0.0      +9.2      0          0      8394        22_reset_handshake.rst
 =========================== ======== =========== ======== ======== ========= ========== ====== =========== =======================
 
 From full-1 on, WNS, TNS and hold are sign-off's figures on the extracted
@@ -57,7 +60,7 @@ layout in both modes, and DRC is the router's count at the end of detailed
 routing. The layout pictures are kyoga_dbf_placed.png (place-2) and
 kyoga_dbf_eco1_routed.png (eco-1, final), kyoga_dbf_r20_t2_routed.png (r20-t2, final),
 kyoga_dbf_r20_f1_routed.png (r20-f1, final), kyoga_dbf_r20_f3_routed.png
-(r20-f3, final, release 2.0) and kyoga_dbf_routed.png (r30-f1, final). Runs full-1 and full-2 use the RTL
+(r20-f3, final, release 2.0) and kyoga_dbf_routed.png (r30-f3, final). Runs full-1 and full-2 use the RTL
 of c982380. Run full-3 uses the RTL with the memory clock gates and the flow
 of 61e98f9; its figures are sign-off's on the routed database before the
 ECO stage. Run grt-4 took the frame-timed RTL through global routing with
@@ -66,7 +69,9 @@ built the frame-timed RTL from an empty build folder with the flow of
 c7c91fb, and its figures are those of the whole sign-off run on 234fa78.
 Runs 06 to 08 are records of traces and bench work, not of layout runs.
 runs/signoff.csv is written by signoff run --record, and holds the figures
-of r20-f3 (kyoga_dbf, release 2.0, commit 1afc9b4).
+of r30-f3 for kyoga_dbf and kyoga_dbf_1250 (commit 62fd33a). Release 2.0's
+figures (r20-f3, commit 1afc9b4) stand in the file at tag v2.0. The r30-f3
+rows give sign-off's figures at grade 1250 (setup at 800 ps).
 
 Run eco-1 is the functional ECO of release 1.1 on the final database of
 full-4, rebuilt from a clean clone, with the stages of commit a292b4c. Its
@@ -112,3 +117,8 @@ From analysis-2 on, the rows of release 3.0 are timed with clk_core at
 800 ps (grade 1250); their sign-off rows give grade 1250's setup, and
 run 21 gives grade 1125's. Run r30-f1's final database fails sign-off's
 slew limit on one net at both grades.
+
+Run r30-f3 is the whole flow of 62fd33a, the RTL with the register port's
+reset order mended and the flow of 8ed48b2, from an empty build folder.
+Its final database passes every sign-off check at both grades, with the
+record written from it (run 22 gives both grades' figures).

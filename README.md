@@ -18,8 +18,8 @@ grade 1250 with signoff/kyoga_dbf_1250.toml.
 
 ![Routed layout](runs/kyoga_dbf_routed.png)
 
-The picture shows the final layout of run r30-f1 (flow of commit 3ad0e6f),
-the first closed at grade 1250, whose floorplan is release 2.0's: the steering engine and its six macros in the west, the
+The picture shows the final layout of run r30-f3 (commit 62fd33a), closed
+at grade 1250 on release 2.0's floorplan: the steering engine and its six macros in the west, the
 coefficient file, lane and derotator with the derotator's macro in the
 centre, the eight delay-memory macros, and the sub-filter bank in the east.
 The final layouts of the earlier runs are runs/kyoga_dbf_r20_f3_routed.png
@@ -38,40 +38,48 @@ Main holds the source of release 3.0, not yet released.
 | 1.0 | 66983e1 | signed off (doc/release_1.0.rst); make release-1.0 rebuilt it on 3ad0e6f's checkout with SIGNOFF PASS, record 21 of 21 (every figure as published) and every own check passing |
 | 1.1 | 49a6630 | signed off on a292b4c, release run on 0c7d7df; a clean build of 0c7d7df stops on a Makefile fault that ebe4a29 corrects without changing any stage's inputs, and 49a6630 builds the same layout (doc/release_1.1.rst, runs/12_clean_signoff.rst) |
 | 2.0 | tag v2.0 on a596531 (layout of 1afc9b4, record of 04af618); main from d49870c applies swap lists through one procedure and rebuilds the same final DEF and netlists byte for byte | signed off: release run SIGNOFF PASS, 29 passed; clean-checkout make signoff SIGNOFF PASS with every own check (run clean-2 on 04af618; doc/release_2.0.rst) |
-| 3.0 | main | in progress: layout r30-f1 closed at grade 1250 by the flow of 3ad0e6f; see below for what is signed off |
+| 3.0 | main | in progress: layout r30-f3 (62fd33a) passes every sign-off check at both grades; not released (see below) |
 
 ## Release 3.0 (in progress)
 
 Release 3.0 adds grade 1250: one layout closed with clk_core at 1.25 GHz
 and signed off at grade 1125 (signoff/kyoga_dbf.toml, release 2.0's goals)
 and grade 1250 (signoff/kyoga_dbf_1250.toml with its own locked limits and
-design_1250.json). It keeps release 2.0's RTL, outline, pins and macro
-places (specification, Section 16). Release 2.0's layout timed at 800 ps
-missed by 62.4 ps on 446 logic-bound endpoints, which two rounds of SLVT
-swaps on 2,792 cells closed for 0.03 mW of leakage, so no stage was retimed
-(runs/19_grade1250_analysis.rst). The first layout closed at grade 1250 is
-run r30-f1, made by the flow of 3ad0e6f (runs/21_release30_trials.rst). It
-is not signed off: both sign-off runs fail the slew limit on one
-sub-filter net, and the record, which still holds release 2.0. The flow of
-8ed48b2 keeps the buffer whose removal at global route caused the misses;
-its layout is not yet built.
+design_1250.json). It keeps release 2.0's outline, pins, macro places and
+datapath RTL (specification, Section 16). Release 2.0's layout timed at
+800 ps missed by 62.4 ps on 446 logic-bound endpoints, which two rounds of
+SLVT swaps on 2,792 cells closed for 0.03 mW of leakage, so no stage was
+retimed (runs/19_grade1250_analysis.rst).
 
-The table gives sign-off's whole runs on r30-f1 (make signoff-run and make
-signoff-run-1250 with the configurations and constraints of 3ad0e6f) and
-the own reports on the same database.
+The register port's handshake now leaves rst_n in order: the clk_core and
+clk_div4 ends are reset through synchronizers of their own, fed by the
+clk_reg reset synchronizer, so a rst_n pulse shorter than a clk_reg cycle
+no longer replays the last access or hangs the port (specification,
+Section 5.2; review case H1; bench run reset_pulse). The change was made
+by a new layout run, r30-f3, on commit 62fd33a (the flow of 8ed48b2 with
+that RTL), so no ECO script or patch was written for it
+(runs/22_reset_handshake.rst).
 
-| Item | Release 2.0 (grade 1125) | r30-f1, grade 1125 | r30-f1, grade 1250 | Goal | Source (run r30-f1, flow of 3ad0e6f) |
+The table gives sign-off's whole runs on r30-f3, made with --record on the
+configurations of 62fd33a once the electrical and record rows had left
+signoff/pending, and the own reports on the same database. These runs wrote
+runs/signoff.csv for both configurations. Release 3.0 is not yet released:
+the release runs, doc/release_3.0.rst, tag v3.0 and the clean-checkout make
+signoff have not been run.
+
+| Item | Release 2.0 (grade 1125) | r30-f3, grade 1125 | r30-f3, grade 1250 | Goal | Source (run r30-f3, commit 62fd33a) |
 |---|---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | FAIL: 27 passed, electrical and record failed | FAIL: 27 passed, electrical and record failed | PASS | sign-off's whole runs |
-| Setup at SS | +26.5 ps | +100.6 ps | +11.6 ps | +14.0 ps at 1125, 0 at 1250 | sign-off's slack check |
-| Hold, worst of both modes | +8.4 ps | +8.8 ps | +8.8 ps | +7.0 ps | sign-off's slack check |
-| Power at TT with the workload | 46.85 mW | 47.59 mW | 51.21 mW | 48.0 mW at 1125, 52.0 mW at 1250 | sign-off's power check |
-| Slew, electrical | pass | 81 pins over 320 ps (398.1 ps) | the same | none over | sign-off's electrical check |
-| Cell area, cells at synthesis | 8,225.7 um2, 49,314 | 8,416.4 um2, 49,314 | the same | \- | sign-off's figures |
-| clk_core insertion at SS, routed and extracted | 324.0 ps | 283.4 to 328.3 ps | the same layout | 340 ps at most | own clock report |
-| Crossing skew at SS | 60.1 ps | 57.1 ps | the same layout | 60 ps at most: met | own clock report |
-| Macro skew at SS | 79.0 ps | 72.8 ps (Q-stream 63.9 to 66.6 ps) | the same layout | 80 ps at most | own clock report |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 28 passed | SIGNOFF PASS, 28 passed | PASS | sign-off's whole runs with --record |
+| Setup at SS | +26.5 ps | +104.9 ps | +16.0 ps | +14.0 ps at 1125, 0 at 1250 | sign-off's slack check |
+| Hold, worst of both modes | +8.4 ps | +9.2 ps | +9.2 ps | +7.0 ps | sign-off's slack check |
+| Power at TT with the workload | 46.85 mW | 47.98 mW | 51.64 mW | 48.0 mW at 1125, 52.0 mW at 1250 | sign-off's power check |
+| Slew, electrical | pass | pass | pass | none over | sign-off's electrical check |
+| Cell area, cells at synthesis | 8,225.7 um2, 49,314 | 8,394.3 um2, 49,335 | the same | \- | sign-off's figures |
+| clk_core insertion at SS, routed and extracted | 324.0 ps | 290.8 to 345.5 ps | the same layout | 340 ps at most (release 3.0), 350 ps (requirement) | own clock report |
+| Crossing skew at SS | 60.1 ps | 50.5 ps | the same layout | 60 ps at most: met | own clock report |
+| Macro skew at SS | 79.0 ps | 64.3 ps (delay memories 46.9 to 58.4 ps) | the same layout | 80 ps at most | own clock report |
 | Cells and macros at the floorplan with scan | 52.8% | 52.8% | the same layout | 54.0% at most | floorplan report |
+| SLVT share | 2.2% | 5.0% | the same layout | 25% at most | design statistics |
 | Latency, throughput | 44, 16 | 44, 16 | 44, 16 | 44, 16 | sign-off's bench check |
 
 ## Release 2.0
@@ -251,31 +259,52 @@ Closed:
 - make release-1.0 rebuilt release 1.0 from 66983e1 with SIGNOFF PASS and
   every own check passing, all 21 recorded figures equal
   (runs/20_release_rebuilds.rst).
-- On r30-f1 the crossing skew goal is met (57.1 ps at SS): the SLVT clock
-  step now holds each crossing register no earlier than its latest
-  partner less 48 ps, and the Q-stream delay memories have 63.9 to
-  66.6 ps of macro skew, with the macro gate stage choosing a flavour per
-  gate.
+- The crossing skew goal is met (50.5 ps at SS on r30-f3, 57.1 ps on
+  r30-f1): the SLVT clock step holds each crossing register no earlier
+  than its latest partner less 48 ps, and the macro gate stage chooses a
+  flavour per gate.
+- The slew misses of r30-f1 (81 pins of one sub-filter net) are gone: the
+  setup repairs after placement and at global route keep repair_design's
+  buffers (8ed48b2), and sign-off's electrical check passes on r30-f3 at
+  both grades.
+- The register port across a short rst_n (62fd33a, runs/22_reset_handshake.rst):
+  the far ends of the handshake leave reset two of their own edges after
+  the clk_reg end, through two more reset synchronizers fed by the clk_reg
+  one. The bench run reset_pulse (28 cases of 2.5 and 6 ns pulses between
+  clk_reg edges) fails on the RTL before the fix (replayed writes, a hung
+  port) and passes after it, on the RTL and in sign-off's gate-level runs.
+  Specification Sections 5.1, 5.2, 9.3 and 10, the crossing entries and
+  review case H1 state the order.
+- Layout r30-f3 of that RTL: every sign-off check passes at both grades,
+  and the record of both configurations is written from it. Own checks on
+  its final database: clock report at SS and FF, design statistics, IR
+  estimate (0.686% VDD, 0.500% VSS), four-state and divider-sync
+  simulations.
+- Documents (5828416): the rejoin after rst_n picks Np by reading A's
+  number until the next multiple of P is at least M frames ahead, so the
+  pulse before Np always falls before the arm; the slip sentence of
+  Section 4.5 agrees with rule 2 of Section 6.3; the interface gives the
+  register access time per space at both grades, from which M is
+  derived, and the rules at rst_n, div_sync after rst_n, alignment, soft
+  resets, timed actions at a load, the disabled aircraft's phase, the
+  valid rules' edges, waypoint stamping and STEER_STATUS flags, each
+  checked against the RTL.
 
 Open (signoff/pending and below):
 
-- Release 3.0 is not signed off. On r30-f1 both sign-off runs fail the
-  slew limit on one sub-filter net (81 pins, 398.1 ps against 320 ps) and
-  the record (pending rows electrical and record). The setup repair at
-  global route removed the buffer that split that net; the flow of
-  8ed48b2 keeps repair_design's buffers there and after global placement,
-  and its layout (run r30-f2) was started and not finished. Then come the record of both
-  configurations, make views, both release runs, doc/release_3.0.rst, tag
-  v3.0 and the clean-checkout make signoff.
-- The power at grade 1125 on r30-f1 is 47.59 mW, 0.41 mW under the 48.0 mW
-  goal; the 0.74 mW above release 2.0 is the SLVT cells and repairs of the
-  faster grade.
+- Release 3.0 is not released: its release runs, make views from r30-f3
+  with the drop-in check, doc/release_3.0.rst, tag v3.0 and the
+  clean-checkout make signoff have not been run.
+- clk_core insertion on r30-f3 is 345.5 ps at SS: within the requirement's
+  350 ps, over release 3.0's 340 ps goal (r30-f1: 328.3 ps). The SLVT
+  clock step stopped with 1,437 sinks over its 335 ps limit, because every
+  further swap above the late sub-filter registers would have taken a
+  crossing register below its floor.
+- The power at grade 1125 on r30-f3 is 47.98 mW, 0.02 mW under the 48.0 mW
+  goal (r30-f1: 47.59 mW), so any change that adds power fails that goal.
 - make release-1.1 and make release-2.0 have not been run yet: each
   rebuilds a whole layout, and the machine's memory holds one detailed
   routing at a time beside the other runs.
-- The own checks on r30-f1 ran with make's -o on the final database,
-  because the flow of f9d1e30 and 8ed48b2 changed the placement and global
-  route stages after r30-f1 was built; they are listed in runs/21_release30_trials.rst.
 - The shift from the clock tree estimate to the routed figure was -69.1 ps
   on r20-t2, -63.9 ps on r20-f1 and -85.7 ps on r20-f3 (409.7 to
   324.0 ps), so the plan's 329 ps gate at the clock tree does not fit this
@@ -283,7 +312,8 @@ Open (signoff/pending and below):
 
 - The two-slice coherence run stands as the project's own check, because
   sign-off's bench takes the design once, as dut (pending row with reason
-  'tool:', tried again three times with signoff 1.6d. Named as an extra
+  'tool:', tried again four times with signoff 1.6d, the last on the RTL
+  of 62fd33a. Named as an extra
   bench, it is not run by the bench check, and the coverage check, which
   builds it, does not compile its fork blocks. As the design's bench in a
   scratch copy it stops at the same compile error, and with its cases
@@ -301,6 +331,17 @@ Open (signoff/pending and below):
   The locked bench cannot be changed, and the bars are met without both.
 
 Known weaknesses, found by reading the reports and by the probes:
+
+- The register access times of the interface (Section 1.5), and the
+  margin M of specification Section 6.5 derived from them, were worked
+  out by reading the RTL. No bench run measures them.
+- The bench run reset_pulse puts its pulses between accesses. A pulse
+  during an access in flight is not simulated, and neither is one
+  narrower than the reset synchronizer flops' minimum pulse width, which
+  the simulation models do not check.
+- The far ends of the register handshake leave rst_n only after the
+  clk_reg end, so they stay in reset while clk_reg is stopped. Integration
+  step 1 starts clk_reg before rst_n is released.
 
 - The SLVT clock step's clk_core floor lies below every clk_core sink, so
   it no longer holds the early clk_core sinks where they meet the divided
