@@ -147,4 +147,10 @@ delay memories.
 
 Design statistics: 59,151 cells, SLVT 5.0% (2,970 cells), cell area
 8,394.3 um2, placed utilization 57.3%. IR estimate: 0.686% on VDD and
-0.500% on VSS. Four-state simulation and divider-sync simulation passed.
+0.500% on VSS. The scan shift simulation (8 chains), the four-state and
+divider-sync simulations, the edge testbench, the two-slice check (9,164
+pairs of valid sums equal), the comparison with release 1.1 (COMPARE
+PASS), the delay-memory gate bench and make views-dropin (views from this
+database equal to release 2.0's, the grade-1250 constraints scaled in 6
+commands and equal in 65) all passed. Each was run as its own make
+target, one after another, not as one make signoff.

@@ -278,8 +278,12 @@ Closed:
 - Layout r30-f3 of that RTL: every sign-off check passes at both grades,
   and the record of both configurations is written from it. Own checks on
   its final database: clock report at SS and FF, design statistics, IR
-  estimate (0.686% VDD, 0.500% VSS), four-state and divider-sync
-  simulations.
+  estimate (0.686% VDD, 0.500% VSS), scan shift, four-state and
+  divider-sync simulations, the edge testbench, the two-slice check (9,164
+  pairs), the comparison with release 1.1, the delay-memory gate bench,
+  and make views with the drop-in check against release 2.0's views and
+  constraints: every one passed, so make signoff's whole list passed on
+  r30-f3 (run one target at a time, not as one make signoff).
 - Documents (5828416): the rejoin after rst_n picks Np by reading A's
   number until the next multiple of P is at least M frames ahead, so the
   pulse before Np always falls before the arm; the slip sentence of
@@ -292,9 +296,8 @@ Closed:
 
 Open (signoff/pending and below):
 
-- Release 3.0 is not released: its release runs, make views from r30-f3
-  with the drop-in check, doc/release_3.0.rst, tag v3.0 and the
-  clean-checkout make signoff have not been run.
+- Release 3.0 is not released: its release runs, doc/release_3.0.rst, tag
+  v3.0 and the clean-checkout make signoff have not been run.
 - clk_core insertion on r30-f3 is 345.5 ps at SS: within the requirement's
   350 ps, over release 3.0's 340 ps goal (r30-f1: 328.3 ps). The SLVT
   clock step stopped with 1,437 sinks over its 335 ps limit, because every
