@@ -51,7 +51,7 @@ datapath RTL (specification, Section 16). Release 2.0's layout timed at
 SLVT swaps on 2,792 cells closed for 0.03 mW of leakage, so no stage was
 retimed (runs/19_grade1250_analysis.rst).
 
-The register port's handshake now leaves rst_n in order: the clk_core and
+The register port's handshake leaves rst_n in order: the clk_core and
 clk_div4 ends are reset through synchronizers of their own, fed by the
 clk_reg reset synchronizer, so a rst_n pulse shorter than a clk_reg cycle
 no longer replays the last access or hangs the port (specification,
