@@ -267,14 +267,10 @@ Closed:
   setup repairs after placement and at global route keep repair_design's
   buffers (8ed48b2), and sign-off's electrical check passes on r30-f3 at
   both grades.
-- The register port across a short rst_n (62fd33a, runs/22_reset_handshake.rst):
-  the far ends of the handshake leave reset two of their own edges after
-  the clk_reg end, through two more reset synchronizers fed by the clk_reg
-  one. The bench run reset_pulse (28 cases of 2.5 and 6 ns pulses between
-  clk_reg edges) fails on the RTL before the fix (replayed writes, a hung
-  port) and passes after it, on the RTL and in sign-off's gate-level runs.
-  Specification Sections 5.1, 5.2, 9.3 and 10, the crossing entries and
-  review case H1 state the order.
+- The register port across a short rst_n (62fd33a, described under
+  Release 3.0 above): the bench run reset_pulse fails on the RTL before the
+  fix (replayed writes, a hung port) and passes after it, on the RTL and in
+  sign-off's gate-level runs (runs/22_reset_handshake.rst).
 - Layout r30-f3 of that RTL: every sign-off check passes at both grades,
   and the record of both configurations is written from it. Own checks on
   its final database: clock report at SS and FF, design statistics, IR
@@ -284,7 +280,7 @@ Closed:
   and make views with the drop-in check against release 2.0's views and
   constraints: every one passed, so make signoff's whole list passed on
   r30-f3 (run one target at a time, not as one make signoff).
-- Documents (5828416): the rejoin after rst_n picks Np by reading A's
+- Documents (5828416, with one sentence on M in ec06afb): the rejoin after rst_n picks Np by reading A's
   number until the next multiple of P is at least M frames ahead, so the
   pulse before Np always falls before the arm; the slip sentence of
   Section 4.5 agrees with rule 2 of Section 6.3; the interface gives the
