@@ -169,13 +169,17 @@ to the edge at which it raises reg_ack.
 Space          Grade 1125     Grade 1250     Condition
 ============== ============== ============== ================================
 clk_reg        0              0              every access, and every access
-                                             to an unmapped address
+                                             to an unmapped address outside
+                                             0x800 to 0x8FF
 clk_core       3 to 4         3 to 4         every access, one cycle more if
                                              a divider hold falls in it
 clk_div4       4 to 6         4 to 6         no steering update met
 clk_div4       at most 17     at most 15     a steering update due or
                                              running (STEER_STATUS excepted)
 ============== ============== ============== ================================
+
+An unmapped address from 0x800 to 0x8FF takes the times of the clk_div4
+space.
 
 Each two-flop synchronizer shows a toggle at the second or third edge of its
 clock after the toggle is launched, and reg_ack rises at the next clk_reg
