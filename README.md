@@ -289,8 +289,8 @@ Closed:
   resets, timed actions at a load, the disabled aircraft's phase, the
   valid rules' edges, waypoint stamping and STEER_STATUS flags, each
   checked against the RTL.
-- Interface Section 1.5: the access-time table now covers the unmapped
-  addresses from 0x800 to 0x8FF, which are answered in the clk_div4 space.
+- Interface Section 1.5 (494d326): the access time of the unmapped
+  addresses from 0x800 to 0x8FF.
 
 Open (signoff/pending and below):
 
