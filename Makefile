@@ -414,7 +414,7 @@ CI_GROUPS     ?= lock,design,bench,mutants,coverage
 CI_GROUPS_1250 ?= lock,design,bench
 
 .PHONY: model-check bench-signoff bench-signoff-1250 coherence edges compare compare-short compare-case compare-bus-case \
-        early early-1250 ci
+        bench-fault-cases bench-fault-capture_clear bench-fault-steer_request early early-1250 ci
 
 # Bit-exact model and filter design checks
 model-check:
@@ -476,6 +476,42 @@ compare-bus-case:
 	  echo "comparison failed on the core bus check in every scenario, as it must"; \
 	fi
 
+# The bench must fail on each one-line fault of tests/cases/bench_fault.py,
+# in the run written for it and at each of its checks that the fault
+# reaches on its own; the two copies build side by side
+BENCH_FAULT_DIR := build/bench_fault
+BENCH_FAULT_CAPTURE := '^BENCH FAIL capture_flags cycle [0-9]+ .*: capture_flags: (missing strobe|antenna mismatch) after (a clearing write|a write of ones to NCO_CAPTURED0): flags 000, expected [01]{3}$$'
+BENCH_FAULT_SOFT := '^BENCH FAIL steer_reset cycle [0-9]+ .*: steer_reset: clk_div4 soft reset in an update, (PAIR_WEIGHT|PAIR_DELAY)\([0-9]+\): register '
+BENCH_FAULT_HARD := '^BENCH FAIL steer_reset cycle [0-9]+ .*: steer_reset: rst_n in an update, (PAIR_WEIGHT\([0-9]+\)|PAIR_DELAY\([0-9]+\)|NCO_FREQ[0-3]|NCO_FREQ[0-3] reset value): register '
+
+bench-fault-cases:
+	$(MAKE) -j2 bench-fault-capture_clear bench-fault-steer_request
+
+bench-fault-capture_clear:
+	@mkdir -p $(BENCH_FAULT_DIR)/capture_clear
+	$(PYTHON) tests/cases/bench_fault.py capture_clear rtl $(BENCH_FAULT_DIR)/capture_clear/rtl
+	@log=$(BENCH_FAULT_DIR)/capture_clear/capture_flags.log; \
+	if BUILD=$(BENCH_FAULT_DIR)/capture_clear RTL_DIR=$(BENCH_FAULT_DIR)/capture_clear/rtl tb/run_bench.sh capture_flags; then \
+	  echo "bench run capture_flags passed with the fault"; exit 1; \
+	elif [ $$(grep -cE $(BENCH_FAULT_CAPTURE) $$log) -ne 4 ] || grep -q 'capture_flags: bench:' $$log; then \
+	  grep '^BENCH' $$log; echo "bench run capture_flags failed for another reason"; exit 1; \
+	else \
+	  echo "bench run capture_flags failed on the fault at all four of its checks, as it must"; \
+	fi
+
+bench-fault-steer_request:
+	@mkdir -p $(BENCH_FAULT_DIR)/steer_request
+	$(PYTHON) tests/cases/bench_fault.py steer_request rtl $(BENCH_FAULT_DIR)/steer_request/rtl
+	@log=$(BENCH_FAULT_DIR)/steer_request/steer_reset.log; \
+	if BUILD=$(BENCH_FAULT_DIR)/steer_request RTL_DIR=$(BENCH_FAULT_DIR)/steer_request/rtl tb/run_bench.sh steer_reset; then \
+	  echo "bench run steer_reset passed with the fault"; exit 1; \
+	elif ! grep -qE $(BENCH_FAULT_SOFT) $$log || ! grep -qE $(BENCH_FAULT_HARD) $$log || \
+	     grep -q 'steer_reset: bench:' $$log; then \
+	  grep '^BENCH' $$log; echo "bench run steer_reset failed for another reason"; exit 1; \
+	else \
+	  echo "bench run steer_reset failed on the fault after both resets, as it must"; \
+	fi
+
 # Delay-memory clock gates
 GATES_BENCH := bench/kyoga_dbf_gates_tb.sv
 GATES_DIR    = $(FLOW_DIR)/gates
@@ -529,7 +565,7 @@ early-1250: $(FLOW_DIR)/place.odb
 
 # Everything a landing runs
 ci: model-check bench-signoff bench-signoff-1250 coherence edges gates gates-case compare-short compare-case \
-    compare-bus-case views-dropin-case views-dropin-sdc-case place check-floorplan \
+    compare-bus-case bench-fault-cases views-dropin-case views-dropin-sdc-case place check-floorplan \
     check-floorplan-case check-outline-case check-scan-case early early-1250
 
 # Power by group and unit and cell area by class of the final layout at TT,

@@ -56,13 +56,13 @@
       "+test=saturation",
       "+test=resets",
       "+test=divsync",
-      "+test=north_errors",
+      "+test=north_errors,capture_flags",
       "+test=north_strobes",
       "+test=enables",
       "+test=collisions",
       "+test=steering,reload_update",
       "+test=frame_control",
-      "+test=fresh,steer_words,registers,steer_limits,reset_pulse",
+      "+test=fresh,steer_words,registers,steer_limits,reset_pulse,steer_reset",
       "+test=scan_reset,scan_soft_reset,scan_hold,scan_pulse"
     ],
     "timescale": "1ns/1ps"
