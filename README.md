@@ -291,6 +291,11 @@ Closed:
   checked against the RTL.
 - Interface Section 1.5 (494d326): the access time of the unmapped
   addresses from 0x800 to 0x8FF.
+- Two one-line faults that passed every test, an inverted clear of the
+  CAPTURE_STATUS flags and a lost reset of the steering engine's write
+  request (f5e25d0): the bench runs capture_flags and steer_reset fail on
+  each, and make bench-fault-cases requires that on copies of the RTL with
+  either fault (runs/23_bench_faults.rst). No RTL changed.
 
 Open (signoff/pending and below):
 
@@ -303,6 +308,15 @@ Open (signoff/pending and below):
   crossing register below its floor.
 - The power at grade 1125 on r30-f3 is 47.98 mW, 0.02 mW under the 48.0 mW
   goal (r30-f1: 47.59 mW), so any change that adds power fails that goal.
+- Sign-off's whole runs and the record of r30-f3 were made with the bench
+  of 62fd33a. The bench of f5e25d0 adds the runs capture_flags and
+  steer_reset; sign-off's gate-level runs passed all 24 on the
+  synthesized netlist and on the placement database's netlist, but not on
+  r30-f3's final netlist, which was not rebuilt on this machine.
+- Sign-off's bench check notes that the twelve runs take 45 s in all on
+  this machine with -j 8 (46 s on aafe24d, before the two new runs), over
+  the 40 s it advises, which makes its gate-level and mutant checks slow.
+  No check fails on it.
 - make release-1.1 and make release-2.0 have not been run yet: each
   rebuilds a whole layout, and the machine's memory holds one detailed
   routing at a time beside the other runs.
@@ -333,6 +347,12 @@ Open (signoff/pending and below):
 
 Known weaknesses, found by reading the reports and by the probes:
 
+- The bench run steer_reset resets the block at one point of an update's
+  write phase for each reset: the clk_div4 soft reset where the register
+  port puts it, which the run checks to lie between aircraft 0's and
+  aircraft 3's frequency words (core edges 16W + 56 and 16W + 116), and
+  rst_n just after core edge 16W + 78. Other points, and a clk_core soft
+  reset during the writes, are not run.
 - The register access times of the interface (Section 1.5), and the
   margin M of specification Section 6.5 derived from them, were worked
   out by reading the RTL. No bench run measures them.
@@ -471,13 +491,14 @@ ASAP7 platform files are read in place.
 
 | Command | Does |
 |---|---|
-| `.ci/run` | the landing checks: model, sign-off's lock, design, bench, mutant and coverage checks at grade 1125 and its lock, design and bench checks at grade 1250, the two-slice check, the own edge testbench, the delay-memory gate bench and its failing case, the comparison with release 1.1 in short form and its two failing cases, the drop-in check's two failing cases, the flow through placement at grade 1250, the floorplan and scan checks with their failing cases, and sign-off's early run for both grades |
+| `.ci/run` | the landing checks: model, sign-off's lock, design, bench, mutant and coverage checks at grade 1125 and its lock, design and bench checks at grade 1250, the two-slice check, the own edge testbench, the delay-memory gate bench and its failing case, the comparison with release 1.1 in short form and its two failing cases, the bench's two fault cases, the drop-in check's two failing cases, the flow through placement at grade 1250, the floorplan and scan checks with their failing cases, and sign-off's early run for both grades |
 | `make place` | synthesis, floorplan, power grid and placement into build/flow, timed at grade 1250 |
 | `make cts` | the above and the clock tree with hold for both modes |
 | `make gds` | the whole flow to build/flow/final.gds: clock tree with hold for both modes, global and detailed routing, the ECO stage, the setup recovery stage, the macro gate stage, fill and stream-out |
 | `make signoff` | the whole flow, the whole sign-off runs of signoff/kyoga_dbf.toml (grade 1125) and signoff/kyoga_dbf_1250.toml (grade 1250), then the project's own checks on the final database: clock report, design statistics, scan shift simulation, four-state simulation, IR estimate at the specified macro power, divider-sync simulation, the own edge testbench, the two-slice check, the comparison with release 1.1, the delay-memory gate bench, and the hand-off views with their drop-in check against release 2.0 |
 | `make release-1.0`, `make release-1.1`, `make release-2.0` | an earlier release exported from its commit into build/releases and rebuilt and signed off by its own make signoff |
 | `make gates`, `make gates-case` | the delay-memory clock pulses counted against the frame schedule, on the RTL and on a copy with one read gate held open, where it must fail |
+| `make bench-fault-cases` | the bench runs capture_flags and steer_reset on copies of the RTL with one of two one-line faults (tests/cases/bench_fault.py), where each must fail |
 | `make views-dropin-sdc-case` | the drop-in check on grade-1250 constraints in which only the clock changed, where it must fail |
 | `make bench-signoff-1250`, `make early-1250`, `make signoff-run-1250` | sign-off's checks at grade 1250 |
 | `make compare`, `make compare-short` | the release 1.1 RTL and the current RTL side by side, every output bit compared as far as the interface states it |
