@@ -478,7 +478,8 @@ compare-bus-case:
 
 # The bench must fail on each one-line fault of tests/cases/bench_fault.py,
 # in the run written for it and at each of its checks that the fault
-# reaches on its own; the two copies build side by side
+# reaches on its own; the two copies build side by side, each on its own
+# four compile jobs rather than in this make's job slots
 BENCH_FAULT_DIR := build/bench_fault
 BENCH_FAULT_CAPTURE := '^BENCH FAIL capture_flags cycle [0-9]+ .*: capture_flags: (missing strobe|antenna mismatch) after (a clearing write|a write of ones to NCO_CAPTURED0): flags 000, expected [01]{3}$$'
 BENCH_FAULT_SOFT := '^BENCH FAIL steer_reset cycle [0-9]+ .*: steer_reset: clk_div4 soft reset in an update, (PAIR_WEIGHT|PAIR_DELAY)\([0-9]+\): register '
@@ -491,7 +492,7 @@ bench-fault-capture_clear:
 	@mkdir -p $(BENCH_FAULT_DIR)/capture_clear
 	$(PYTHON) tests/cases/bench_fault.py capture_clear rtl $(BENCH_FAULT_DIR)/capture_clear/rtl
 	@log=$(BENCH_FAULT_DIR)/capture_clear/capture_flags.log; \
-	if BUILD=$(BENCH_FAULT_DIR)/capture_clear RTL_DIR=$(BENCH_FAULT_DIR)/capture_clear/rtl tb/run_bench.sh capture_flags; then \
+	if MAKEFLAGS= BUILD=$(BENCH_FAULT_DIR)/capture_clear RTL_DIR=$(BENCH_FAULT_DIR)/capture_clear/rtl tb/run_bench.sh capture_flags; then \
 	  echo "bench run capture_flags passed with the fault"; exit 1; \
 	elif [ $$(grep -cE $(BENCH_FAULT_CAPTURE) $$log) -ne 4 ] || grep -q 'capture_flags: bench:' $$log; then \
 	  grep '^BENCH' $$log; echo "bench run capture_flags failed for another reason"; exit 1; \
@@ -503,7 +504,7 @@ bench-fault-steer_request:
 	@mkdir -p $(BENCH_FAULT_DIR)/steer_request
 	$(PYTHON) tests/cases/bench_fault.py steer_request rtl $(BENCH_FAULT_DIR)/steer_request/rtl
 	@log=$(BENCH_FAULT_DIR)/steer_request/steer_reset.log; \
-	if BUILD=$(BENCH_FAULT_DIR)/steer_request RTL_DIR=$(BENCH_FAULT_DIR)/steer_request/rtl tb/run_bench.sh steer_reset; then \
+	if MAKEFLAGS= BUILD=$(BENCH_FAULT_DIR)/steer_request RTL_DIR=$(BENCH_FAULT_DIR)/steer_request/rtl tb/run_bench.sh steer_reset; then \
 	  echo "bench run steer_reset passed with the fault"; exit 1; \
 	elif ! grep -qE $(BENCH_FAULT_SOFT) $$log || ! grep -qE $(BENCH_FAULT_HARD) $$log || \
 	     grep -q 'steer_reset: bench:' $$log; then \
