@@ -478,39 +478,32 @@ compare-bus-case:
 
 # The bench must fail on each one-line fault of tests/cases/bench_fault.py,
 # in the run written for it and at each of its checks that the fault
-# reaches on its own; the two copies build side by side, each on its own
-# four compile jobs rather than in this make's job slots
+# reaches on its own (BENCH_FAULT_SHOWN_*), never at the run's own checks of
+# its set-up; the two copies build side by side, each on its own four
+# compile jobs rather than in this make's job slots
 BENCH_FAULT_DIR := build/bench_fault
 BENCH_FAULT_CAPTURE := '^BENCH FAIL capture_flags cycle [0-9]+ .*: capture_flags: (missing strobe|antenna mismatch) after (a clearing write|a write of ones to NCO_CAPTURED0): flags 000, expected [01]{3}$$'
 BENCH_FAULT_SOFT := '^BENCH FAIL steer_reset cycle [0-9]+ .*: steer_reset: clk_div4 soft reset in an update, (PAIR_WEIGHT|PAIR_DELAY)\([0-9]+\): register '
 BENCH_FAULT_HARD := '^BENCH FAIL steer_reset cycle [0-9]+ .*: steer_reset: rst_n in an update, (PAIR_WEIGHT\([0-9]+\)|PAIR_DELAY\([0-9]+\)|NCO_FREQ[0-3]|NCO_FREQ[0-3] reset value): register '
 
+BENCH_FAULT_RUN_capture_clear   := capture_flags
+BENCH_FAULT_SHOWN_capture_clear  = [ $$(grep -cE $(BENCH_FAULT_CAPTURE) $$log) -eq 4 ]
+BENCH_FAULT_RUN_steer_request   := steer_reset
+BENCH_FAULT_SHOWN_steer_request  = grep -qE $(BENCH_FAULT_SOFT) $$log && grep -qE $(BENCH_FAULT_HARD) $$log
+
 bench-fault-cases:
 	$(MAKE) -j2 bench-fault-capture_clear bench-fault-steer_request
 
-bench-fault-capture_clear:
-	@mkdir -p $(BENCH_FAULT_DIR)/capture_clear
-	$(PYTHON) tests/cases/bench_fault.py capture_clear rtl $(BENCH_FAULT_DIR)/capture_clear/rtl
-	@log=$(BENCH_FAULT_DIR)/capture_clear/capture_flags.log; \
-	if MAKEFLAGS= BUILD=$(BENCH_FAULT_DIR)/capture_clear RTL_DIR=$(BENCH_FAULT_DIR)/capture_clear/rtl tb/run_bench.sh capture_flags; then \
-	  echo "bench run capture_flags passed with the fault"; exit 1; \
-	elif [ $$(grep -cE $(BENCH_FAULT_CAPTURE) $$log) -ne 4 ] || grep -q 'capture_flags: bench:' $$log; then \
-	  grep '^BENCH' $$log; echo "bench run capture_flags failed for another reason"; exit 1; \
+bench-fault-capture_clear bench-fault-steer_request: bench-fault-%:
+	@mkdir -p $(BENCH_FAULT_DIR)/$*
+	$(PYTHON) tests/cases/bench_fault.py $* rtl $(BENCH_FAULT_DIR)/$*/rtl
+	@run=$(BENCH_FAULT_RUN_$*); log=$(BENCH_FAULT_DIR)/$*/$$run.log; \
+	if MAKEFLAGS= BUILD=$(BENCH_FAULT_DIR)/$* RTL_DIR=$(BENCH_FAULT_DIR)/$*/rtl tb/run_bench.sh $$run; then \
+	  echo "bench run $$run passed with the fault $*"; exit 1; \
+	elif ! { $(BENCH_FAULT_SHOWN_$*); } || grep -q "$$run: bench:" $$log; then \
+	  grep '^BENCH' $$log; echo "bench run $$run failed for another reason than the fault $*"; exit 1; \
 	else \
-	  echo "bench run capture_flags failed on the fault at all four of its checks, as it must"; \
-	fi
-
-bench-fault-steer_request:
-	@mkdir -p $(BENCH_FAULT_DIR)/steer_request
-	$(PYTHON) tests/cases/bench_fault.py steer_request rtl $(BENCH_FAULT_DIR)/steer_request/rtl
-	@log=$(BENCH_FAULT_DIR)/steer_request/steer_reset.log; \
-	if MAKEFLAGS= BUILD=$(BENCH_FAULT_DIR)/steer_request RTL_DIR=$(BENCH_FAULT_DIR)/steer_request/rtl tb/run_bench.sh steer_reset; then \
-	  echo "bench run steer_reset passed with the fault"; exit 1; \
-	elif ! grep -qE $(BENCH_FAULT_SOFT) $$log || ! grep -qE $(BENCH_FAULT_HARD) $$log || \
-	     grep -q 'steer_reset: bench:' $$log; then \
-	  grep '^BENCH' $$log; echo "bench run steer_reset failed for another reason"; exit 1; \
-	else \
-	  echo "bench run steer_reset failed on the fault after both resets, as it must"; \
+	  echo "bench run $$run failed on the fault $* at every check that it reaches, as it must"; \
 	fi
 
 # Delay-memory clock gates
