@@ -311,12 +311,13 @@ Open (signoff/pending and below):
 - Sign-off's whole runs and the record of r30-f3 were made with the bench
   of 62fd33a. The bench of f5e25d0 adds the runs capture_flags and
   steer_reset; sign-off's gate-level runs passed all 24 on the
-  synthesized netlist and on the placement database's netlist, but not on
-  r30-f3's final netlist, which was not rebuilt on this machine.
-- Sign-off's bench check notes that the twelve runs take 45 s in all on
-  this machine with -j 8 (46 s on aafe24d, before the two new runs), over
-  the 40 s it advises, which makes its gate-level and mutant checks slow.
-  No check fails on it.
+  synthesized netlist and on the placement database's netlist of
+  f5e25d0 (runs/23_bench_faults.rst), but were not run on r30-f3's final
+  netlist, which was not rebuilt on this machine.
+- Sign-off's bench check notes that the twelve runs of f5e25d0 take 45 s
+  in all on this machine with -j 8 (46 s on aafe24d, before the two new
+  runs; runs/23_bench_faults.rst), over the 40 s it advises, which makes
+  its gate-level and mutant checks slow. No check fails on it.
 - make release-1.1 and make release-2.0 have not been run yet: each
   rebuilds a whole layout, and the machine's memory holds one detailed
   routing at a time beside the other runs.
